@@ -35,8 +35,25 @@ define run_stage
 	echo "$(1) $(or $(5),$(2)): done in $$(( $$(date +%s) - start )) s"
 endef
 
-# Stages of one level: $(1) level, $(2) block, $(3) RTL, $(4) views of hardened blocks
-define level_rules
+# One stage on a database: $(1) level, $(2) block, $(3) output name, $(4) script, $(5) input database
+define odb_stage
+$(BUILD)/$(1)/$(3).inputs: $(BUILD)/$(1)/$(5) flow/$(4).tcl $(FLOW_LIB) \
+  $$(wildcard flow/$(2)/*.tcl) $$(wildcard constraints/$(2)*.sdc) FORCE
+	$$(call record_inputs,)
+
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).inputs
+	$$(call run_stage,$(1),$(4),$(2))
+endef
+
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+KIT_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PYTHON_EXE ?= python3
+
+# Synthesis of a revision A level from the RTL: $(1) level, $(2) block, $(3) RTL
+define synth_rules
 $(BUILD)/$(1)/1_synth.inputs: $(3) flow/synth.tcl flow/lib/platform.tcl flow/$(2)/setup.tcl FORCE
 	$$(call record_inputs,$(3))
 
@@ -46,8 +63,19 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
 	  > $(BUILD)/$(1)/logs/synth.out 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
 	grep -A3 "Chip area" $(BUILD)/$(1)/1_synth.stat.txt | head -3; \
 	echo "$(1) synth: done in $$$$(( $$$$(date +%s) - start )) s"
+endef
 
-$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(4) flow/floorplan.tcl $(FLOW_LIB) \
+# Revision B takes revision A's netlist: $(1) level, $(2) revision A level
+define netlist_copy_rules
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(2)/1_synth.v
+	@mkdir -p $$(@D)/logs
+	cmp -s $$< $$@ || cp $$< $$@
+endef
+
+# Stages of one level: $(1) level, $(2) block, $(3) more floorplan inputs, $(4) views of hardened blocks,
+# $(5) their LEFs, $(6) their GDS
+define level_rules
+$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(3) $(4) flow/floorplan.tcl $(FLOW_LIB) \
   $$(wildcard flow/$(2)/*.tcl) $$(wildcard constraints/$(2)*.sdc) FORCE
 	$$(call record_inputs,)
 
@@ -61,34 +89,64 @@ $(BUILD)/$(1)/3_place.inputs: $(BUILD)/$(1)/2_floorplan.odb flow/place.tcl $(FLO
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.inputs
 	$$(call run_stage,$(1),place,$(2))
 
-$(BUILD)/$(1)/4_cts.inputs: $(BUILD)/$(1)/3_place.odb flow/cts.tcl $(FLOW_LIB) \
-  $$(wildcard flow/$(2)/*.tcl) $$(wildcard constraints/$(2)*.sdc) FORCE
-	$$(call record_inputs,)
+$(call odb_stage,$(1),$(2),4_cts,cts,3_place.odb)
+$(call odb_stage,$(1),$(2),5_1_grt,groute,4_cts.odb)
+$(call odb_stage,$(1),$(2),5_2_route,droute,5_1_grt.odb)
+$(call odb_stage,$(1),$(2),6_final,final,5_2_route.odb)
 
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
-	$$(call run_stage,$(1),cts,$(2))
+# Stream the routed layout out with the cells' layouts; the SRAM models have none
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(KIT_LEFS) $(5)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(6)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	@echo "$(1) gds: written"
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-gds
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-groute: $(BUILD)/$(1)/5_1_grt.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.odb
+$(1)-gds: $(BUILD)/$(1)/6_final.gds
 endef
 
-DECODER_VIEWS := $(BUILD)/decoder_a/views/decoder.lef \
-  $(foreach corner,slow fast typical,$(BUILD)/decoder_a/views/decoder_$(corner).lib)
+# Abstract and timing views of a level, one corner a session: $(1) level, $(2) block, $(3) source stage
+define view_rules
+$(BUILD)/$(1)/views/$(2).lef: $(BUILD)/$(1)/$(3).odb flow/views.tcl
+	@mkdir -p $$(@D)
+	$$(call run_stage,$(1),views,$(2),VIEW=lef VIEW_STAGE=$(3),views_lef)
 
-$(eval $(call level_rules,decoder_a,decoder,$(DECODER_RTL),))
-$(eval $(call level_rules,highland_a,highland,$(HIGHLAND_RTL),$(DECODER_VIEWS)))
+$(BUILD)/$(1)/views/$(2)_%.lib: $(BUILD)/$(1)/$(3).odb flow/views.tcl constraints/$(2).sdc
+	@mkdir -p $$(@D)
+	$$(call run_stage,$(1),views,$(2),VIEW=$$* VIEW_STAGE=$(3),views_$$*)
 
-# Abstract and timing views of the placed decoder, one corner a session
-$(BUILD)/decoder_a/views/decoder.lef: $(BUILD)/decoder_a/3_place.odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(call run_stage,decoder_a,views,decoder,VIEW=lef,views_lef)
+$(1)_VIEWS := $(BUILD)/$(1)/views/$(2).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(2)_$(corner).lib)
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_VIEWS)
+endef
 
-$(BUILD)/decoder_a/views/decoder_%.lib: $(BUILD)/decoder_a/3_place.odb flow/views.tcl constraints/decoder.sdc
-	@mkdir -p $(@D)
-	$(call run_stage,decoder_a,views,decoder,VIEW=$*,views_$*)
+# The partition's views come from its routed database; 3_place lets the top start early
+DECODER_VIEW_STAGE ?= 3_place
+$(eval $(call view_rules,decoder_a,decoder,$(DECODER_VIEW_STAGE)))
+$(eval $(call view_rules,decoder_b,decoder,$(DECODER_VIEW_STAGE)))
+$(eval $(call view_rules,highland_a,highland,6_final))
+$(eval $(call view_rules,highland_b,highland,6_final))
+DECODER_VIEWS := $(decoder_a_VIEWS)
+
+$(eval $(call synth_rules,decoder_a,decoder,$(DECODER_RTL)))
+$(eval $(call synth_rules,highland_a,highland,$(HIGHLAND_RTL)))
+$(eval $(call netlist_copy_rules,decoder_b,decoder_a))
+$(eval $(call netlist_copy_rules,highland_b,highland_a))
+$(eval $(call level_rules,decoder_a,decoder,,))
+$(eval $(call level_rules,decoder_b,decoder,$(BUILD)/decoder_a/2_floorplan.odb,))
+$(eval $(call level_rules,highland_a,highland,,$(decoder_a_VIEWS),$(BUILD)/decoder_a/views/decoder.lef,$(BUILD)/decoder_a/6_final.gds))
+$(eval $(call level_rules,highland_b,highland,$(BUILD)/highland_a/2_floorplan.odb,$(decoder_b_VIEWS),$(BUILD)/decoder_b/views/decoder.lef,$(BUILD)/decoder_b/6_final.gds))
 
 # Logic power of the partition, and the top's static drop at the floorplan
 $(BUILD)/decoder_a/power.inputs: $(BUILD)/decoder_a/2_floorplan.odb flow/power.tcl $(FLOW_LIB) FORCE
@@ -126,6 +184,6 @@ check: place
 	@echo "check_floorplan: broken settings refused"
 
 clean:
-	rm -rf $(BUILD)/decoder_a $(BUILD)/highland_a
+	rm -rf $(BUILD)/decoder_a $(BUILD)/highland_a $(BUILD)/decoder_b $(BUILD)/highland_b
 
 include ci.mk

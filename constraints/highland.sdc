@@ -3,8 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Core and ring clocks
-set clock_period [expr {$sdc_mode eq "func" ? 1000 : 10000}]
-set ring_period [expr {$sdc_mode eq "func" ? 5000 : 10000}]
+set clock_period [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
+set ring_period [expr {$sdc_mode eq "shift" ? 10000 : 5000}]
 create_clock -name clk -period $clock_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
@@ -23,44 +23,49 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
-# Hold scan shift off in functional mode and on in shift mode, so each mode times only its own paths.
-set_case_analysis [expr {$sdc_mode eq "func" ? 0 : 1}] [get_ports scan_en]
+# Hold scan shift off in functional mode and on in shift mode, so each mode times only its own paths. The flow's
+# own mode leaves it free, so that hold repair covers the shift paths as well.
+if {$sdc_mode ne "flow"} {
+  set_case_analysis [expr {$sdc_mode eq "func" ? 0 : 1}] [get_ports scan_en]
+}
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::sdc_no_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports dec_*]
 
 # LLR input from the abutting equalizer
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
-set llr_budget [expr {$sdc_mode eq "func" ? 400 : 4000}]
+set llr_budget [expr {$sdc_mode eq "shift" ? 4000 : 400}]
 set_input_delay {*}$core_outside -max $llr_budget [get_ports {llr_data[*] llr_valid llr_start}]
 set_input_delay {*}$core_outside -min 0 [get_ports {llr_data[*] llr_valid llr_start}]
 set_output_delay {*}$core_outside -max $llr_budget [get_ports llr_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports llr_ready]
 
 # Decoded output to the framer across a channel
-set dec_budget [expr {$sdc_mode eq "func" ? 450 : 4000}]
+set dec_budget [expr {$sdc_mode eq "shift" ? 4000 : 450}]
 set_input_delay {*}$core_outside -max $dec_budget [get_ports dec_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports dec_ready]
 set_output_delay {*}$core_outside -max $dec_budget [get_ports {dec_data[*] dec_valid dec_last dec_status[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {dec_data[*] dec_valid dec_last dec_status[*]}]
 
 # Status flags to the abutting PMA control block
-set pma_budget [expr {$sdc_mode eq "func" ? 400 : 4000}]
+set pma_budget [expr {$sdc_mode eq "shift" ? 4000 : 400}]
 set_output_delay {*}$core_outside -max $pma_budget [get_ports pma_flag[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports pma_flag[*]]
 
 # Register ring on the ring clock
-set ring_budget [expr {$sdc_mode eq "func" ? 2500 : 4000}]
+set ring_budget [expr {$sdc_mode eq "shift" ? 4000 : 2500}]
 set_input_delay {*}$ring_outside -max $ring_budget [get_ports {ring_in[*] ring_in_valid}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in[*] ring_in_valid}]
 set_output_delay {*}$ring_outside -max $ring_budget [get_ports {ring_out[*] ring_out_valid}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out[*] ring_out_valid}]
 
 # Scan ports: chain 19 holds the ring clock's flops, the others the core clock's
-set scan_budget [expr {$sdc_mode eq "func" ? 500 : 4000}]
+set scan_budget [expr {$sdc_mode eq "shift" ? 4000 : 500}]
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -92,3 +97,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Time scan enable in the flow's mode at the shift clock, which is the only one that it changes under.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}

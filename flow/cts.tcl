@@ -7,13 +7,14 @@ source flow/$block_name/clock.tcl
 
 # Time with the built tree, so that the port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_constraints constraints/${block_name}_func.sdc
+read_constraints constraints/${block_name}_flow.sdc
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10
+report_clock_tree cts
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_legal_placement
 global_connect
 check_supplies
+estimate_parasitics -placement
 report_timing_summary cts
 write_db $build_dir/4_cts.odb

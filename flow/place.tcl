@@ -8,15 +8,13 @@ set stop_after [expr {[info exists ::env(STOP_AFTER)] ? $::env(STOP_AFTER) : ""}
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 
-# Place globally, fenced into the rows beside any hardened block, and driven by timing in a partition unless only
-# the checks are wanted, since the fence would keep the placer's own repair buffers out of the rows
-set timing_driven [expr {$stop_after eq "global" || [llength $hardened_blocks] ? "" : "-timing_driven"}]
-if {[llength $hardened_blocks]} {
-  set fence [fence_into_rows]
-}
-global_placement {*}$timing_driven -density $place_density -pad_left 1 -pad_right 1
-if {[llength $hardened_blocks]} {
-  release_fence $fence
+# Place globally, driven by timing unless only the checks are wanted; a level with hardened blocks places around
+# them by its own script
+if {[file exists flow/$block_name/place.tcl]} {
+  source flow/$block_name/place.tcl
+} else {
+  set timing_driven [expr {$stop_after eq "global" ? "" : "-timing_driven"}]
+  global_placement {*}$timing_driven -density $place_density -pad_left 1 -pad_right 1
 }
 
 # Stitch each clock's scan flops into its own chains, by location

@@ -17,6 +17,7 @@ TARGETS = {
         "halo_setting": "macro_halo",
         "pin_sides": [(r".*", "bottom")],
         "chains": {"clk": [0, 1, 2, 3]},
+        "facing_out": ["fakeregfile_128x64"],
     },
     "highland": {
         "utilization": 0.50,
@@ -144,8 +145,13 @@ def check_macros(block, settings, targets):
             x = (pin.xMin() + pin.xMax()) / 2
             sides["left" if x - box.xMin() < box.xMax() - x else "right"] += 1
         side = max(sides, key=sides.get)
-        facing = "right" if (box.xMin() + box.xMax()) / 2 < middle else "left"
-        check(side == facing, f"{inst.getName()} ({inst.getOrient()}) has its pins on the {side}, facing the interior")
+        # The check-message halves stand back to back in the middle, pins facing the row units on either side
+        inward = "right" if (box.xMin() + box.xMax()) / 2 < middle else "left"
+        outward = "left" if inward == "right" else "right"
+        if master.getName() in targets.get("facing_out", []):
+            check(side == outward, f"{inst.getName()} ({inst.getOrient()}) has its pins on the {side}, facing outward")
+        else:
+            check(side == inward, f"{inst.getName()} ({inst.getOrient()}) has its pins on the {side}, facing the interior")
         keep = int(halo * block.getDbUnitsPerMicron()) - 1
         near = [c.getName() for c in cells
                 if c.getBBox().xMin() < box.xMax() + keep and c.getBBox().xMax() > box.xMin() - keep

@@ -44,3 +44,10 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Scan flops are swapped in after the floorplan and stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps scan flops in after the floorplan and stitches the chains by location after global placement"

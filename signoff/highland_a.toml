@@ -37,3 +37,10 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+# Scan flops are swapped in after the floorplan and stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps scan flops in after the floorplan and stitches the chains by location after global placement"

@@ -16,7 +16,7 @@ foreach master $macros {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none -delay_buffer_derate $delay_buffer_derate
 
-# Hang each SRAM clock pin on the leaf buffer nearest to it
-hang_on_nearest_leaf $sram_clock_pins
+# Clock each SRAM early from a buffer of its own, since its inputs need about 50 ps of hold
+clock_macros_early $sram_clock_pins $sram_clock_tap_ps BUFx4_ASAP7_75t_L

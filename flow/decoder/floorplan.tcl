@@ -5,10 +5,19 @@ lassign [cell_areas] cell_area macro_area
 set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
 set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] [expr {4 * $strap_pitch}]]
 set core_height [snap_up [expr {$core_area / $core_width}] [expr {4 * $row_height}]]
+
+# Cut revision B's core from the north until the same content fills its own target
+set revision [string index $level end]
+if {$revision eq "b"} {
+  set cut [snap_up [expr {$core_height * (1 - $utilization / $utilization_b)}] $row_height]
+  set core_height [expr {$core_height - $cut}]
+  puts [format "Floorplan: revision B cuts %.2f um from the north" $cut]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Floorplan: cells %.0f um2 (+%.0f%% growth), macros %.0f um2, core %.2f x %.2f um at %.0f%%" \
-  $cell_area [expr {100 * $growth}] $macro_area $core_width $core_height [expr {100 * $utilization}]]
+  $cell_area [expr {100 * $growth}] $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area * (1 + $growth) + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -45,14 +54,15 @@ for {set index 0} {$index < 3} {incr index} {
   place_fixed $high [expr {$core_right - $app_width}] $y R0
 }
 
-# Put the check-message halves at the north end, pins facing each other across a channel
+# Stand the check-message halves back to back at the north end, pins facing west and east, since facing each other
+# their 290 nets overflowed the channel between them
 lassign [lreverse [instances_of fakeregfile_128x64]] check_low check_high
 set check_width [microns [[$check_low getMaster] getWidth]]
 set check_height [microns [[$check_low getMaster] getHeight]]
 set middle [expr {$core_margin + $core_width / 2}]
 set check_y [expr {$core_bottom + [snap_down [expr {$core_height - $check_height - $row_height}] $row_height]}]
-place_fixed $check_low [snap_down [expr {$middle - $check_channel / 2 - $check_width}] $site_width] $check_y MY
-place_fixed $check_high [snap_up [expr {$middle + $check_channel / 2}] $site_width] $check_y R0
+place_fixed $check_low [snap_down [expr {$middle - $check_channel / 2 - $check_width}] $site_width] $check_y R0
+place_fixed $check_high [snap_up [expr {$middle + $check_channel / 2}] $site_width] $check_y MY
 
 # Check the macros clear each other
 set app_right_edge [expr {$core_left + $app_width + $macro_halo + $hold_room}]
@@ -72,15 +82,40 @@ foreach master $macros {
 }
 
 # Put every port on the south edge: LLR stream west, decoded stream east, clock in the middle
-set die_right [expr {$die_width - $core_margin}]
-set west_end [expr {0.45 * $die_width}]
-set east_start [expr {0.55 * $die_width}]
-set_io_pin_constraint -region bottom:${core_margin}-$west_end -pin_names [get_ports llr_*]
-set_io_pin_constraint -region bottom:${east_start}-$die_right -pin_names [get_ports dec_*]
-set_io_pin_constraint -region bottom:${west_end}-$east_start \
-  -pin_names [get_ports {clk rst_n scan_en scan_in[*] scan_out[*] stat_*}]
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks \
-  -exclude left:* -exclude right:* -exclude top:*
+if {$revision eq "a"} {
+  set die_right [expr {$die_width - $core_margin}]
+  set west_end [expr {0.45 * $die_width}]
+  set east_start [expr {0.55 * $die_width}]
+  set_io_pin_constraint -region bottom:${core_margin}-$west_end -pin_names [get_ports llr_*]
+  set_io_pin_constraint -region bottom:${east_start}-$die_right -pin_names [get_ports dec_*]
+  set_io_pin_constraint -region bottom:${west_end}-$east_start \
+    -pin_names [get_ports {clk rst_n scan_en scan_in[*] scan_out[*] stat_*}]
+  place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks \
+    -exclude left:* -exclude right:* -exclude top:*
+}
+
+# Copy revision A's pins shape by shape, since they all lie on the south edge that the cut keeps
+if {$revision eq "b"} {
+  set revision_a [odb::dbDatabase_create]
+  odb::read_db $revision_a [file dirname $build_dir]/decoder_a/2_floorplan.odb
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set copied 0
+  foreach source [[[$revision_a getChip] getBlock] getBTerms] {
+    if {[$source getSigType] in {POWER GROUND}} continue
+    set bterm [$block findBTerm [$source getName]]
+    foreach source_pin [$source getBPins] {
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box [$source_pin getBoxes] {
+        set layer [$tech findLayer [[$box getTechLayer] getName]]
+        odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr copied
+      }
+      $bpin setPlacementStatus PLACED
+    }
+  }
+  puts "Floorplan: $copied pins copied from revision A"
+}
 
 # Build the grid: M1 and M2 rails, M5 straps that are the partition's supply pins
 connect_supplies

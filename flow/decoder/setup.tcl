@@ -25,7 +25,7 @@ set core_margin 1.08
 set pin_side bottom
 set pin_layer M3
 set bank_gap 1.08
-set check_channel 8.0
+set check_channel 2.16
 set macro_halo 1.0
 set hold_room 3.0
 set hold_room_density 30
@@ -43,6 +43,17 @@ set strap_offset 0.54
 # Routing
 set min_layer M2
 set max_layer M5
+set clock_min_layer M4
+set layer_adjustment 0.25
+
+# Clock tree: the builder's latency balancing overshot by about half, and the SRAMs tap nets that arrive by this
+# latency at SS, about 60 ps ahead of the flops that write them
+set delay_buffer_derate 0.5
+set sram_clock_tap_ps 240
+
+# Repair margins in ps
+set setup_margin 20
+set hold_margin 15
 
 # Scan
 set scan_domains {clk 4 0}

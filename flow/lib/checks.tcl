@@ -74,7 +74,9 @@ proc report_timing_summary {name} {
   report_wns -digits 1 >> $report
   set wns [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
-  puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps" $name [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name [sta::time_sta_ui $wns] \
+    [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 }
 
 # Read constraints with every query that matches nothing turned into an error
@@ -115,7 +117,7 @@ proc report_vt_share {} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_* $name] || [string match TAPCELL* $name]} continue
+    if {![string match *_ASAP7_75t_* $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     incr total
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
   }
@@ -124,4 +126,25 @@ proc report_vt_share {} {
   if {$share > $::slvt_max_share} {
     error "SLVT share over its limit"
   }
+}
+
+# Report the clock tree's skew and insertion delay at each corner
+proc report_clock_tree {name} {
+  set report [file join $::build_dir $name.clock.rpt]
+  report_clock_skew -digits 1 > $report
+  report_clock_latency -digits 1 >> $report
+  puts "Clock tree: see $report"
+}
+
+# Count the detailed router's remaining violations
+proc report_route_faults {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $file
+  }
+  puts "Routing: $count violations left, see $report"
 }

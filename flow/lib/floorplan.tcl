@@ -91,8 +91,12 @@ proc tree_nets {root} {
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach sink [[lindex $nets $index] getITerms] {
       set cell [$sink getInst]
-      if {[$sink isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
-        lappend nets [[$cell findITerm Y] getNet]
+      if {![$sink isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} continue
+
+      # Skip the tree builder's dummy loads, whose outputs drive nothing
+      set net [[$cell findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
       }
     }
   }
@@ -157,4 +161,63 @@ proc release_fence {region} {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+
+# Clock each macro from a buffer of its own beside its clock pins, fed from the nearest net of its tree whose clock
+# arrives by the given latency, so that the macro is clocked ahead of the flops that write it
+proc clock_macros_early {pins_and_nets target_ps buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set by_inst {}
+  foreach {iterm root} $pins_and_nets {
+    dict lappend by_inst [$iterm getInst] $iterm $root
+  }
+
+  # Time the built tree, and keep the buffered nets whose clock arrives early enough
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set taps {}
+  set roots [lsort -unique [lmap {iterm root} $pins_and_nets {set root}]]
+  foreach root $roots {
+    foreach net [lrange [tree_nets $root] 1 end] {
+      set driver [$net getFirstOutput]
+      set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+      if {$arrival > $target_ps} continue
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend taps [list {*}[lrange [$term getAvgXY] 1 2] $net] }
+      }
+    }
+  }
+  if {![llength $taps]} {
+    error "no clock net arrives within $target_ps ps"
+  }
+
+  # Drive each macro's clock pins from a new buffer at the pins, its input on the nearest early net
+  set count 0
+  dict for {inst terms} $by_inst {
+    lassign [[lindex $terms 0] getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach tap $taps {
+      lassign $tap tx ty net
+      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set name clkbuf_macro_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set clock_net [odb::dbNet_create $block clknet_macro_$count]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $clock_net
+    foreach {iterm root} $terms {
+      $iterm connect $clock_net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "Clock tree: $count macros clocked from nets that arrive by $target_ps ps"
 }

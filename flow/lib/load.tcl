@@ -10,9 +10,10 @@ source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 set_thread_count $::env(THREADS)
 
-# Read the kit, then a stage's database or the netlist
-proc load_design {{database ""}} {
+# Read the kit, then a stage's database or the netlist; once the tree is built, port budgets count from it
+proc load_design {{database ""} {tree_built 0}} {
   global flavours macros block_lefs block_libs top_module build_dir block_name
+  set ::clock_tree_built $tree_built
   read_platform $flavours $macros $block_lefs
   read_corners $flavours $macros $block_libs
   if {$database eq ""} {
@@ -22,7 +23,7 @@ proc load_design {{database ""}} {
     read_db $database
   }
   set_platform_rc
-  read_constraints constraints/${block_name}_func.sdc
+  read_constraints constraints/${block_name}_flow.sdc
   set_platform_dont_use
 }
 
@@ -43,7 +44,7 @@ proc load_typical {database} {
   }
   read_db $database
   set_platform_rc
-  read_constraints constraints/${block_name}_func.sdc
+  read_constraints constraints/${block_name}_flow.sdc
 }
 
 # Logic power in mW at the timer's default activity, SRAMs and blocks left out
@@ -60,4 +61,11 @@ proc sram_power_mw {} {
     set total [expr {$total + [llength [instances_of $master]] * [dict get $sram_power_mw $master]}]
   }
   return $total
+}
+
+# Route signals and the clock on the level's layers, keeping a share of each layer free for the detailed router
+proc set_flow_routing {} {
+  global min_layer max_layer clock_min_layer layer_adjustment
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 }

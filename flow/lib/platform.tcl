@@ -7,6 +7,8 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set tap_cell TAPCELL_ASAP7_75t_L
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # SRAMs behind the RTL's wrappers, with the power that the drop analysis takes for each
 set sram_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64}

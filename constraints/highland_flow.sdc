@@ -1,0 +1,4 @@
+# Highland flow constraints
+
+set sdc_mode flow
+source [file join [file dirname [info script]] highland.sdc]

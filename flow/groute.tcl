@@ -1,0 +1,25 @@
+# Global routing stage
+
+source flow/lib/load.tcl
+load_design $build_dir/4_cts.odb 1
+set_flow_routing
+
+# Route globally
+global_route -guide_file $build_dir/5_1_route.guide -congestion_iterations 30 \
+  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+
+# Repair on the routed estimate, and route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_legal_placement
+global_route -end_incremental
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_timing_summary global_route
+write_guides $build_dir/5_1_route.guide
+write_db $build_dir/5_1_grt.odb
