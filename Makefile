@@ -165,6 +165,37 @@ $(BUILD)/highland_a/2_ir.rpt: $(BUILD)/highland_a/2_ir.inputs
 .PHONY: highland_a-ir
 highland_a-ir: $(BUILD)/highland_a/2_ir.rpt
 
+# Hand-off views of a revision: GDS, LEF abstract, Liberty per corner, netlists, SPEF and the SDC of each mode
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(BUILD)/highland_$(1)/6_final.gds $$(highland_$(1)_VIEWS) $(BUILD)/decoder_$(1)/6_final.odb
+	@mkdir -p $(BUILD)/handoff/$(1)
+	cp $(BUILD)/highland_$(1)/6_final.gds $(BUILD)/handoff/$(1)/highland.gds
+	cp $$(highland_$(1)_VIEWS) $(BUILD)/handoff/$(1)/
+	cp $(BUILD)/highland_$(1)/6_final.v $(BUILD)/handoff/$(1)/highland.v
+	cp $(BUILD)/highland_$(1)/6_final.spef $(BUILD)/handoff/$(1)/highland.spef
+	cp $(BUILD)/decoder_$(1)/6_final.v $(BUILD)/handoff/$(1)/decoder.v
+	cp $(BUILD)/decoder_$(1)/6_final.spef $(BUILD)/handoff/$(1)/decoder.spef
+	cp constraints/highland.sdc constraints/highland_func.sdc constraints/highland_shift.sdc $(BUILD)/handoff/$(1)/
+	@echo "handoff-$(1): views in $(BUILD)/handoff/$(1)"
+endef
+$(eval $(call handoff_rules,a))
+$(eval $(call handoff_rules,b))
+
+# Sign-off of each level, partition before top; a level's verdict is kept so that the others still run
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): $(BUILD)/$(1)/6_final.gds $(2)
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/$(1).toml > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$$$? > $(SIGNOFF_STATUS)/$(1).rc
+	@tail -1 $(SIGNOFF_STATUS)/$(1).log
+endef
+$(eval $(call signoff_rules,decoder_a,))
+$(eval $(call signoff_rules,decoder_b,))
+$(eval $(call signoff_rules,highland_a,signoff-decoder_a $(decoder_a_VIEWS) $(BUILD)/decoder_a/6_final.gds))
+$(eval $(call signoff_rules,highland_b,signoff-decoder_b $(decoder_b_VIEWS) $(BUILD)/decoder_b/6_final.gds))
+
 synth: decoder_a-synth highland_a-synth
 floorplan: decoder_a-floorplan highland_a-floorplan highland_a-ir
 place: decoder_a-place highland_a-place

@@ -75,9 +75,13 @@ bank 0 at the south. A bank's two halves sit at the same height, the low half
 (the wrapper's ``low`` instance) in the west column, mirrored so that its pins
 face east, and the high half in the east column in its own orientation, pins
 facing west. The stack is centred vertically with a gap of 1.08 um between
-banks. The two check-message halves stand at the north end of the core
-between the columns, their pin edges facing each other across an 8 um
-channel that holds the state registers and opens to the row units below.
+banks. The two check-message halves stand back to back at the north end of
+the core, 2.16 um apart in the middle, the west half in its own orientation
+with its pins facing west and the east half mirrored with its pins facing
+east, so that each half's 145 pins open onto the row units on its own side.
+Facing each other across an 8 um channel, as first planned, their nets gave
+769 global-routing overflows on M2 in and beside the channel (run
+``decoder_a-route-1``).
 The banks are found as the ``fakeregfile_64x64`` instances grouped by the
 wrapper that holds them, and the check-message halves as the
 ``fakeregfile_128x64`` instances.
@@ -91,8 +95,8 @@ app_memory.bank[1] low      fakeregfile_64x64    1.080, 76.608       MY
 app_memory.bank[1] high     fakeregfile_64x64    113.680, 76.608     R0
 app_memory.bank[2] low      fakeregfile_64x64    1.080, 105.696      MY
 app_memory.bank[2] high     fakeregfile_64x64    113.680, 105.696    R0
-check_memory low            fakeregfile_128x64   49.194, 146.352     MY
-check_memory high           fakeregfile_128x64   65.610, 146.352     R0
+check_memory low            fakeregfile_128x64   52.110, 146.352     R0
+check_memory high           fakeregfile_128x64   62.640, 146.352     MY
 ==========================  ===================  ==================  ======
 
 Rows are cut 1.0 um around every SRAM, which is the keep-out. Beside each pin
@@ -116,6 +120,20 @@ The cells' M1 and M2 rails are strapped on M5 by pairs of 0.12 um straps
 every 2.16 um, which run the full height of the partition and are its supply
 pins. The SRAMs' M4 supply bars are joined to the M5 straps that cross them.
 The top reaches the partition from its own M6 straps.
+
+Clock tree
+~~~~~~~~~~
+
+The partition's tree is built from LVT buffers (BUFx4 to BUFx12f) with its
+wires estimated on M5. The SRAM clock pins are taken off the clock net before
+the tree is built, since the tree builder would put them on a tree of their
+own. Each SRAM then gets a BUFx4 beside its clock pins, fed from the nearest
+net of the tree whose clock arrives by 240 ps at SS, so the SRAMs are clocked
+ahead of the flops that write them and their 50 ps of hold is met by the
+clock and not by buffers. Hung on the nearest leaf instead, they were clocked
+about 70 ps after their writers, and the clock stage inserted 11,622 hold
+buffers; with the early taps it inserted 4,100, most of them on scan paths
+between the gated and the free branches of the tree.
 
 Top
 ---
@@ -249,7 +267,13 @@ in revision B and the top reaches 54%. With the band at zero in the current
 figures, the die cut equals the partition cut (13.23 um), and the top comes
 to 53.1%. West, south and east pins stay below revision B's north edge, so
 they keep their coordinates; the ``pma_flag`` pins move with the edge.
-Revision B is not built yet.
+
+The partition of revision B (``decoder_b``) is floorplanned from A's
+synthesized netlist with the same script. Its macros keep their columns and
+orientations, the APP stack stays centred and the check-message halves stay
+one row below the new north edge. Its pins are not placed again but copied
+shape by shape from A's floorplan database, since all of them lie on the
+south edge that the cut keeps.
 
 Status
 ------

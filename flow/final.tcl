@@ -3,11 +3,23 @@
 source flow/lib/load.tcl
 load_design $build_dir/5_2_route.odb 1
 
-# Fill the rows' gaps
-filler_placement $fill_cells
+# Fill the rows' gaps, each flavour's implant with its own fillers
+set fillers {}
+foreach flavour [concat $flavours $gate_flavour] {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_legal_placement
 global_connect
 check_supplies
+
+# Write the database and its hand-off files before extraction, which drops the router's patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 
 # Extract and time the routed layout
 define_process_corner -ext_model_index 0 X
@@ -18,9 +30,3 @@ report_timing_summary final
 report_design_area
 report_vt_share
 
-# Write the database and its hand-off files
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
-write_sdc $build_dir/6_final.sdc

@@ -46,7 +46,9 @@ if {$stop_after eq "global"} {
   exit
 }
 
-# Repair slew, capacitance and fanout, then the block's own timing repair
+# Buffer every port, so that no port meets logic directly, then repair slew, capacitance and fanout and run the
+# block's own timing repair
+buffer_ports
 repair_design
 source flow/$block_name/eco.tcl
 

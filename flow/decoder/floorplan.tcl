@@ -3,7 +3,7 @@
 # Size the core from the synthesized cells
 lassign [cell_areas] cell_area macro_area
 set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] [expr {4 * $strap_pitch}]]
+set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $width_step]
 set core_height [snap_up [expr {$core_area / $core_width}] [expr {4 * $row_height}]]
 
 # Cut revision B's core from the north until the same content fills its own target

@@ -21,6 +21,7 @@ set keep_modules {}
 set utilization 0.51
 set growth 0.20
 set aspect_ratio 1.6
+set width_step 8.64
 set core_margin 1.08
 set pin_side bottom
 set pin_layer M3
@@ -37,7 +38,7 @@ set utilization_b 0.55
 set supply_pin_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 2.16
+set strap_pitch 1.08
 set strap_offset 0.54
 
 # Routing
