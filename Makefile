@@ -93,19 +93,20 @@ $(call odb_stage,$(1),$(2),4_cts,cts,3_place.odb)
 $(call odb_stage,$(1),$(2),5_1_grt,groute,4_cts.odb)
 $(call odb_stage,$(1),$(2),5_2_route,droute,5_1_grt.odb)
 $(call odb_stage,$(1),$(2),6_final,final,5_2_route.odb)
+$(call odb_stage,$(1),$(2),7_eco,eco,6_final.odb)
 
-# Stream the routed layout out with the cells' layouts; the SRAM models have none
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+# Stream the repaired layout out with the cells' layouts; the SRAM models have none
+$(BUILD)/$(1)/7_eco.gds: $(BUILD)/$(1)/7_eco.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
 	  --lef-files $(KIT_LEFS) $(5)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/6_final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/7_eco.def \
 	  -rd in_files="$(KIT_GDS) $(6)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
 	@echo "$(1) gds: written"
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-eco $(1)-gds
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
@@ -113,7 +114,8 @@ $(1)-cts: $(BUILD)/$(1)/4_cts.odb
 $(1)-groute: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb
-$(1)-gds: $(BUILD)/$(1)/6_final.gds
+$(1)-eco: $(BUILD)/$(1)/7_eco.odb
+$(1)-gds: $(BUILD)/$(1)/7_eco.gds
 endef
 
 # Abstract and timing views of a level, one corner a session: $(1) level, $(2) block, $(3) source stage
@@ -132,11 +134,11 @@ $(1)-views: $$($(1)_VIEWS)
 endef
 
 # The partition's views come from its routed database; 3_place lets the top start early
-DECODER_VIEW_STAGE ?= 3_place
+DECODER_VIEW_STAGE ?= 7_eco
 $(eval $(call view_rules,decoder_a,decoder,$(DECODER_VIEW_STAGE)))
 $(eval $(call view_rules,decoder_b,decoder,$(DECODER_VIEW_STAGE)))
-$(eval $(call view_rules,highland_a,highland,6_final))
-$(eval $(call view_rules,highland_b,highland,6_final))
+$(eval $(call view_rules,highland_a,highland,7_eco))
+$(eval $(call view_rules,highland_b,highland,7_eco))
 DECODER_VIEWS := $(decoder_a_VIEWS)
 
 $(eval $(call synth_rules,decoder_a,decoder,$(DECODER_RTL)))
@@ -145,8 +147,8 @@ $(eval $(call netlist_copy_rules,decoder_b,decoder_a))
 $(eval $(call netlist_copy_rules,highland_b,highland_a))
 $(eval $(call level_rules,decoder_a,decoder,,))
 $(eval $(call level_rules,decoder_b,decoder,$(BUILD)/decoder_a/2_floorplan.odb,))
-$(eval $(call level_rules,highland_a,highland,,$(decoder_a_VIEWS),$(BUILD)/decoder_a/views/decoder.lef,$(BUILD)/decoder_a/6_final.gds))
-$(eval $(call level_rules,highland_b,highland,$(BUILD)/highland_a/2_floorplan.odb,$(decoder_b_VIEWS),$(BUILD)/decoder_b/views/decoder.lef,$(BUILD)/decoder_b/6_final.gds))
+$(eval $(call level_rules,highland_a,highland,,$(decoder_a_VIEWS),$(BUILD)/decoder_a/views/decoder.lef,$(BUILD)/decoder_a/7_eco.gds))
+$(eval $(call level_rules,highland_b,highland,$(BUILD)/highland_a/2_floorplan.odb,$(decoder_b_VIEWS),$(BUILD)/decoder_b/views/decoder.lef,$(BUILD)/decoder_b/7_eco.gds))
 
 # Logic power of the partition, and the top's static drop at the floorplan
 $(BUILD)/decoder_a/power.inputs: $(BUILD)/decoder_a/2_floorplan.odb flow/power.tcl $(FLOW_LIB) FORCE
@@ -168,14 +170,14 @@ highland_a-ir: $(BUILD)/highland_a/2_ir.rpt
 # Hand-off views of a revision: GDS, LEF abstract, Liberty per corner, netlists, SPEF and the SDC of each mode
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(BUILD)/highland_$(1)/6_final.gds $$(highland_$(1)_VIEWS) $(BUILD)/decoder_$(1)/6_final.odb
+handoff-$(1): $(BUILD)/highland_$(1)/7_eco.gds $$(highland_$(1)_VIEWS) $(BUILD)/decoder_$(1)/7_eco.odb
 	@mkdir -p $(BUILD)/handoff/$(1)
-	cp $(BUILD)/highland_$(1)/6_final.gds $(BUILD)/handoff/$(1)/highland.gds
+	cp $(BUILD)/highland_$(1)/7_eco.gds $(BUILD)/handoff/$(1)/highland.gds
 	cp $$(highland_$(1)_VIEWS) $(BUILD)/handoff/$(1)/
-	cp $(BUILD)/highland_$(1)/6_final.v $(BUILD)/handoff/$(1)/highland.v
-	cp $(BUILD)/highland_$(1)/6_final.spef $(BUILD)/handoff/$(1)/highland.spef
-	cp $(BUILD)/decoder_$(1)/6_final.v $(BUILD)/handoff/$(1)/decoder.v
-	cp $(BUILD)/decoder_$(1)/6_final.spef $(BUILD)/handoff/$(1)/decoder.spef
+	cp $(BUILD)/highland_$(1)/7_eco.v $(BUILD)/handoff/$(1)/highland.v
+	cp $(BUILD)/highland_$(1)/7_eco.spef $(BUILD)/handoff/$(1)/highland.spef
+	cp $(BUILD)/decoder_$(1)/7_eco.v $(BUILD)/handoff/$(1)/decoder.v
+	cp $(BUILD)/decoder_$(1)/7_eco.spef $(BUILD)/handoff/$(1)/decoder.spef
 	cp constraints/highland.sdc constraints/highland_func.sdc constraints/highland_shift.sdc $(BUILD)/handoff/$(1)/
 	@echo "handoff-$(1): views in $(BUILD)/handoff/$(1)"
 endef
@@ -186,15 +188,27 @@ $(eval $(call handoff_rules,b))
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 define signoff_rules
 .PHONY: signoff-$(1)
-signoff-$(1): $(BUILD)/$(1)/6_final.gds $(2)
+signoff-$(1): $(BUILD)/$(1)/7_eco.gds $(2)
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/$(1).toml > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$$$? > $(SIGNOFF_STATUS)/$(1).rc
 	@tail -1 $(SIGNOFF_STATUS)/$(1).log
 endef
 $(eval $(call signoff_rules,decoder_a,))
 $(eval $(call signoff_rules,decoder_b,))
-$(eval $(call signoff_rules,highland_a,signoff-decoder_a $(decoder_a_VIEWS) $(BUILD)/decoder_a/6_final.gds))
-$(eval $(call signoff_rules,highland_b,signoff-decoder_b $(decoder_b_VIEWS) $(BUILD)/decoder_b/6_final.gds))
+$(eval $(call signoff_rules,highland_a,signoff-decoder_a $(decoder_a_VIEWS) $(BUILD)/decoder_a/7_eco.gds))
+$(eval $(call signoff_rules,highland_b,signoff-decoder_b $(decoder_b_VIEWS) $(BUILD)/decoder_b/7_eco.gds))
+
+# Every level's sign-off and the project's own scripts from a clean checkout; make goes on past a failure, so that
+# each level and script gives its verdict, and the target fails unless every level says SIGNOFF PASS
+SIGNOFF_LEVELS := decoder_a highland_a decoder_b highland_b
+.PHONY: signoff
+signoff:
+	status=0; $(MAKE) -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) layout-checks scan-flush-decoder_a \
+	  scan-flush-highland_a four-state sim-checks-refuse layout-checks-refuse || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  tail -1 $(SIGNOFF_STATUS)/$$level.log 2>/dev/null || echo "$$level: no sign-off run"; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_STATUS)/$$level.log 2>/dev/null || status=1; \
+	done; exit $$status
 
 synth: decoder_a-synth highland_a-synth
 floorplan: decoder_a-floorplan highland_a-floorplan highland_a-ir
@@ -218,3 +232,6 @@ clean:
 	rm -rf $(BUILD)/decoder_a $(BUILD)/highland_a $(BUILD)/decoder_b $(BUILD)/highland_b
 
 include ci.mk
+
+# The project's own sign-off scripts
+include $(sort $(wildcard mk/*.mk))

@@ -2,7 +2,7 @@
 
 source flow/lib/load.tcl
 set view $::env(VIEW)
-set source_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+set source_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "7_eco"}]
 set views_dir $build_dir/views
 file mkdir $views_dir
 
@@ -35,8 +35,8 @@ set_platform_rc
 set ::sdc_no_driver 1
 set ::clock_tree_built [expr {$source_stage ne "3_place"}]
 read_constraints constraints/${block_name}_func.sdc
-if {$source_stage eq "6_final"} {
-  read_spef $build_dir/6_final.spef
+if {[file exists $build_dir/$source_stage.spef]} {
+  read_spef $build_dir/$source_stage.spef
 } else {
   estimate_parasitics -placement
 }

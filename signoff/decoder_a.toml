@@ -3,8 +3,8 @@ design = "designs/decoder.json"
 
 [files]
 synth = "build/decoder_a/1_synth.v"
-odb = "build/decoder_a/6_final.odb"
-gds = "build/decoder_a/6_final.gds"
+odb = "build/decoder_a/7_eco.odb"
+gds = "build/decoder_a/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/decoder.json"
 
 [files]
 synth = "build/decoder_b/1_synth.v"
-odb = "build/decoder_b/6_final.odb"
-gds = "build/decoder_b/6_final.gds"
+odb = "build/decoder_b/7_eco.odb"
+gds = "build/decoder_b/7_eco.gds"
 
 [[mode]]
 name = "func"

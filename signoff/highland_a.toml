@@ -3,8 +3,8 @@ design = "designs/highland.json"
 
 [files]
 synth = "build/highland_a/1_synth.v"
-odb = "build/highland_a/6_final.odb"
-gds = "build/highland_a/6_final.gds"
+odb = "build/highland_a/7_eco.odb"
+gds = "build/highland_a/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "decoder"
 lef = "build/decoder_a/views/decoder.lef"
-gds = "build/decoder_a/6_final.gds"
+gds = "build/decoder_a/7_eco.gds"
 lib = { slow = "build/decoder_a/views/decoder_slow.lib", fast = "build/decoder_a/views/decoder_fast.lib", typical = "build/decoder_a/views/decoder_typical.lib" }
 
 [[crossing]]

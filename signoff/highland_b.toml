@@ -3,8 +3,8 @@ design = "designs/highland.json"
 
 [files]
 synth = "build/highland_b/1_synth.v"
-odb = "build/highland_b/6_final.odb"
-gds = "build/highland_b/6_final.gds"
+odb = "build/highland_b/7_eco.odb"
+gds = "build/highland_b/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "decoder"
 lef = "build/decoder_b/views/decoder.lef"
-gds = "build/decoder_b/6_final.gds"
+gds = "build/decoder_b/7_eco.gds"
 lib = { slow = "build/decoder_b/views/decoder_slow.lib", fast = "build/decoder_b/views/decoder_fast.lib", typical = "build/decoder_b/views/decoder_typical.lib" }
 
 [[crossing]]
