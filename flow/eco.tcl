@@ -15,28 +15,31 @@ foreach inst [$block getInsts] {
 
 # Repair slew and setup on the extracted parasitics, sizing first, with the fillers out of the way
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 5 -max_passes 5 -sequence "sizeup,swap,vt_swap,buffer"
 detailed_placement
 check_legal_placement
 
-# Take the wires off every net of a new, resized or moved cell, and route those nets again
+# Count the nets of new, resized or moved cells
 set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] $net }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] 1 }
   }
 }
-foreach net [dict values $dirty] {
+puts "ECO: [dict size $dirty] nets touched"
+
+# Route every signal net again from fresh guides, since a detailed route of the touched nets alone stopped on a pin
+# of an untouched net that had lost its access point (DRT-1231)
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: [dict size $dirty] nets routed again"
-global_route -end_incremental
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/7_eco_congestion.rpt
 detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 report_route_faults $build_dir/7_eco_drc.rpt
 

@@ -2,20 +2,26 @@ Runs
 ====
 
 Each row is one run of the flow at a commit. Slack is setup slack at SS in
-the ``func`` mode with OCV and uncertainty, from the flow's own report
-(ideal clocks, placement parasitics); hold, overflow and DRC need a clock
-tree and routing, which no run has reached yet. Area is the placed
-standard-cell area without fill and taps. A record of each run that decided
-something is in this folder.
+the ``func`` mode with OCV and uncertainty; hold is the worst hold slack at
+SS or FF. Before routing the figures are the flow's own (placement
+parasitics); from the routed database on they are ``signoff run``'s, whose
+DRC count is the deck's markers that stock blocks do not also have. Area is
+the placed standard-cell area without fill and taps. A record of each run
+that decided something is in this folder.
 
-==========================  ==========  ==============  =========  =======  ======  ========  =====  ============
-Run                         Commit      Stage reached   WNS (ps)   TNS      Hold    Overflow  DRC    Area (um2)
-==========================  ==========  ==============  =========  =======  ======  ========  =====  ============
-decoder_a-place-1           81c317f     detailed place  +61.9      0        -       -         -      10,242
-highland_a-place-1          81c317f     floorplan       -          -        -       -         -      -
-==========================  ==========  ==============  =========  =======  ======  ========  =====  ============
+==================  =======  ==============  ========  ====  =====  ========  ======  ==========
+Run                 Commit   Stage reached   WNS (ps)  TNS   Hold   Overflow  DRC     Area (um2)
+==================  =======  ==============  ========  ====  =====  ========  ======  ==========
+decoder_a-place-1   81c317f  detailed place  +61.9     0     -      -         -       10,242
+highland_a-place-1  81c317f  floorplan       -         -     -      -         -       -
+decoder_a-route-1   ed219a7  global route    +20.2     0     +14.7  769       -       -
+decoder_a-final-1   ed219a7  sign-off        +2.9      0     +3.0   0         12,423  8,988
+decoder_a-final-2   bd376cb  sign-off        -2.3      -6.5  +8.8   0         0       9,022
+decoder_b-final-1   bd376cb  detailed route  +3.3      0     +5.9   0         -       -
+==================  =======  ==============  ========  ====  =====  ========  ======  ==========
 
 Records:
 
 * :doc:`decoder_a-place-1`
 * :doc:`highland_a-place-1`
+* :doc:`decoder_a-route-1`, which also covers decoder_a-final-1 and decoder_a-final-2

@@ -8,29 +8,36 @@ returns the information bits in frame order with a status word. It is built
 in ASAP7 at 1.0 GHz as four hardened `decoder` partitions inside the top
 level `highland`, in two outlines (revisions A and B).
 
-![decoder_a after placement](doc/images/decoder_a_place.png)
+![decoder_a after routing](doc/images/decoder_a_route.png)
 
-*`decoder_a` after detailed placement (run decoder_a-place-1, commit 81c317f): APP banks along the west and east edges, check-message memories at the north end.*
+*`decoder_a` after routing and fill (run decoder_a-route-1, commit ed219a7): APP banks along the west and east edges, check-message memories back to back at the north end.*
 
 The design is **not signed off**. The table below gives each target against
 its latest measured figure; every miss is listed in `signoff/pending`.
+Figures from `signoff run` name the run record in `runs/`; figures that
+involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 | bench workload on RTL, 81c317f |
-| Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | bench workload on RTL, 81c317f |
+| Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 | bench workload on RTL, 3c4f351 |
+| Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | bench workload on RTL, 3c4f351 |
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
-| Setup at SS, 1.0 GHz, `decoder_a` | slack at least 0 | +61.9 ps after placement (ideal clock) | decoder_a-place-1, 81c317f |
-| Setup at SS, 1.0 GHz, `highland_a` | slack at least 0 | not measured: detailed placement fails | highland_a-place-1, 81c317f |
-| Hold at SS and FF | slack at least 0 | not measured: no clock tree yet | - |
-| SLVT share of cells | at most 32% | 0% (`decoder_a`) | decoder_a-place-1, 81c317f |
-| Utilization, revision A | 51% partition, 50% top | 51% partition, 49.8% top (floorplan) | decoder_a-place-1, highland_a-place-1, 81c317f |
-| Channels between partitions | at most 10 um | 3.24 um | highland_a-place-1, 81c317f |
+| Setup at SS, 1.0 GHz, `decoder_a` | slack at least 0 | -2.3 ps (4 endpoints), routed, before the ECO stage | decoder_a-final-2, bd376cb |
+| Hold at SS and FF, `decoder_a` | slack at least 0 | +8.8 ps (FF) | decoder_a-final-2, bd376cb |
+| Setup at SS, `highland_a` | slack at least 0 | not routed; placement legal in a trial outside the flow's stages | - |
+| Port registers against the mean clock arrival, `decoder_a` | within 5% of the period (the command's bar on this kit) | 48 ps; skew 72 ps, clock slew 26 ps | decoder_a-final-2, bd376cb |
+| Static IR drop, partition share | at most 0.4% | 0.27% | decoder_a-final-2, bd376cb |
 | Static IR drop, top share | at most 1.6% | 3.32% VDD, 3.41% VSS (floorplan) | highland_a-place-1, 81c317f |
-| Synthesized cells, `decoder` | planned 52,000 | 60,551 | decoder_a-place-1, 81c317f |
-| Mutants caught (top bench) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI sign-off run, 81c317f |
-| Revision B | both levels signed off | not built | - |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | not run past `--early` | - |
+| DRC and LVS, `decoder_a` | clean | clean (DRC on 50 of 247 windows, as the command samples) | decoder_a-final-2, bd376cb |
+| SLVT share of cells | at most 32% | 0.3% (`decoder_a`) | decoder_a-final-2, bd376cb |
+| Utilization, revision A | 51% partition, 50% top | 51.0% partition (routed) | decoder_a-final-2, bd376cb |
+| Utilization, revision B | 55% partition, 54% top | 55% partition at sizing; `decoder_b` routed with 0 router violations, not yet judged by `signoff` | decoder_b-final-1, bd376cb |
+| B's pins against A's | exact on the kept edges | 160 of 160 partition pins exact (floorplan) | decoder_b floorplan, ed219a7 |
+| Channels between partitions | at most 10 um | 3.24 um | highland_a-place-1, 81c317f |
+| Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_a-final-2, bd376cb |
+| Mutants caught | every survivor explained | top bench 28 of 30; partition 29 of 30 | CI, 3c4f351; decoder_a-final-2 |
+| Coverage, `decoder_a` | as the command requires | lines 99.8%, branches 99.4% | decoder_a-final-2, bd376cb |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | `decoder_a` FAIL on setup (-2.3 ps) and slew (11 pins); the other levels not run whole | decoder_a-final-2, bd376cb |
 
 ## Using the repository
 
@@ -38,6 +45,9 @@ its latest measured figure; every miss is listed in `signoff/pending`.
 |---|---|
 | `make test` | The CI checks: model checks, lock, design and bench through `signoff`, the flow of `decoder_a` through global placement, `signoff run --early` on every level, and the floorplan check |
 | `make place` | Synthesis, floorplan and placement of `decoder_a` and `highland_a` |
+| `make decoder_a-gds` | One level through clock tree, routing, fill, the ECO stage and GDS (any of the four levels) |
+| `make handoff-a` | Hand-off views of revision A: GDS, LEF, Liberty per corner, netlists, SPEF and SDC |
+| `make signoff` | `signoff run` at every level, partition first, and the project's own scripts; hours |
 | `python3 model/run_checks.py` | The reference model's checks |
 | `bash tests/bench/run.sh` | The top-level testbench, every run |
 
@@ -59,6 +69,8 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `tb/` | Top-level self-checking testbench |
 | `tests/` | Test cases (`tests/cases/`, generated by the model) and unit harnesses |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow: synthesis, floorplan, power grid, scan, placement |
+| `flow/` | Tcl flow: synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, views |
+| `mk/` | Make rules of the project's own sign-off scripts |
+| `scripts/` | The project's own checks: floorplan, scan flush, four-state, utilization, SLVT, clock tree, pin match, flat timing |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
