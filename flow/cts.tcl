@@ -10,7 +10,8 @@ set ::clock_tree_built 1
 read_constraints constraints/${block_name}_flow.sdc
 estimate_parasitics -placement
 report_clock_tree cts
-repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set buffer_limit [expr {[info exists max_buffer_percent] ? [list -max_buffer_percent $max_buffer_percent] : {}}]
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$buffer_limit
 detailed_placement
 check_legal_placement
 global_connect

@@ -27,6 +27,8 @@ TARGETS = {
         "halo_setting": "partition_halo",
         "pin_sides": [(r"llr_", "left"), (r"dec_", "right"), (r"pma_flag", "top"), (r".*", "bottom")],
         "chains": {"clk": [16, 17, 18], "ring_clk": [19]},
+        # Chain links between the end columns cross the die through a dozen repeaters
+        "chain_repeaters": 16,
         "aspect": (2.5, 3.5),
         "channel_max": 10.0,
     },
@@ -213,8 +215,8 @@ def through_buffers(net, depth=6):
     return nets
 
 
-def next_in_chain(net):
-    for reached in through_buffers(net):
+def next_in_chain(net, depth):
+    for reached in through_buffers(net, depth):
         for iterm in reached.getITerms():
             if iterm.getMTerm().getName() == "SI":
                 return iterm.getInst()
@@ -233,7 +235,7 @@ def check_chains(block, targets):
             last = None
             clocks = set()
             while net is not None and length <= len(flops):
-                nxt = next_in_chain(net)
+                nxt = next_in_chain(net, targets.get("chain_repeaters", 6))
                 if nxt is None:
                     break
                 seen.add(nxt.getName())
@@ -241,7 +243,7 @@ def check_chains(block, targets):
                 last = nxt
                 length += 1
                 net = nxt.findITerm("QN").getNet()
-            reaches_out = net is not None and out in through_buffers(net)
+            reaches_out = net is not None and out in through_buffers(net, targets.get("chain_repeaters", 6))
             check(length > 0 and reaches_out, f"chain {chain} runs from scan_in to scan_out through {length} flops")
             check(clocks <= {clock}, f"chain {chain} holds only {clock} flops {sorted(map(str, clocks))}")
             check(last is None or not re.search(r"\.first(\[\d+\])?_reg$", last.getName()),
@@ -254,6 +256,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", default="place", choices=["floorplan", "global", "place"])
     parser.add_argument("--settings")
+    parser.add_argument("--build", default="build")
     args = parser.parse_args()
 
     block_name = args.level.rsplit("_", 1)[0]
@@ -266,7 +269,7 @@ def main():
     check_settings(settings, targets)
 
     db = odb.dbDatabase.create()
-    odb.read_db(db, f"build/{args.level}/{database}")
+    odb.read_db(db, f"{args.build}/{args.level}/{database}")
     block = db.getChip().getBlock()
     check_layers(block, targets)
     check_utilization(block, settings, targets, args.stage)

@@ -1,4 +1,20 @@
 # Highland timing repair
 
+source flow/highland/boxes.tcl
+
+# Move the buffers that repair put over the partitions into the rows beside them, then legalize
+set boxes [free_boxes]
+set indexes [lsearch -all $boxes *]
+set room [box_room $boxes $repair_fill]
+lassign [move_into_boxes [movable_cells] $boxes $indexes room] moved
+puts "Placement: $moved repair cells moved off the partitions and macros"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup with LVT sizing and buffering first, then SLVT swaps within the limit
 repair_timing -setup -setup_margin 0 -max_passes 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+
+# Move the new buffers the same way
+set room [box_room $boxes $repair_fill]
+lassign [move_into_boxes [movable_cells] $boxes $indexes room] moved
+puts "Placement: $moved repair cells moved off the partitions and macros"

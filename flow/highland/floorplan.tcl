@@ -28,11 +28,6 @@ set content [expr {$cell_area * (1 + $growth) + $sram_area}]
 set partition_core_height [expr {$partition_height - 2 * $partition_core_margin}]
 set partition_cut [snap_up [expr {$partition_core_height * (1 - $partition_utilization / $partition_utilization_b)}] $row_height]
 
-# Solve the core width from revision B's target, which the band above the partitions does not change
-set base_height [expr {$strip_height + $partition_height}]
-set width_b [expr {($content / $utilization_b + $partitions_area - $partition_count * $partition_width * $partition_cut) \
-  / ($base_height - $partition_cut)}]
-
 # Size the columns: two slot columns facing the interior, one reorder column facing the partitions; the input and
 # output logic sits above the macros and in the strips beside their pins
 set slot_master [[ord::get_db] findMaster fakeram_256x64]
@@ -44,6 +39,30 @@ set reorder_height [microns [$reorder_master getHeight]]
 set slot_channel [snap_up [expr {2 * $macro_halo + $hold_room}] $site_width]
 set west_width [snap_up [expr {2 * $slot_width + $slot_channel + $macro_halo + $hold_room}] $site_width]
 set east_width [snap_up [expr {$reorder_width + $macro_halo + $hold_room}] $site_width]
+
+# Size the strip for the registers that are not the columns' own, with the top's logic for each register and the
+# growth, filled to the strip's share and spread over the narrowest core
+set flop_area 0.0
+set strip_flop_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match DFF* [$master getName]]} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set flop_area [expr {$flop_area + $area}]
+  set in_column 0
+  foreach pattern [concat {*}[dict values $column_registers]] {
+    if {[string match $pattern [$inst getName]]} { set in_column 1 }
+  }
+  if {!$in_column} { set strip_flop_area [expr {$strip_flop_area + $area}] }
+}
+set strip_cells [expr {$strip_flop_area * $cell_area / $flop_area * (1 + $growth)}]
+set narrowest [expr {$west_width + $east_width + $partition_count * $partition_width + ($partition_count - 1) * $channel_min}]
+set strip_height [snap_up [expr {$strip_cells / ($strip_fill * $narrowest) + $partition_halo}] $row_height]
+
+# Solve the core width from revision B's target, which the band above the partitions does not change
+set base_height [expr {$strip_height + $partition_height}]
+set width_b [expr {($content / $utilization_b + $partitions_area - $partition_count * $partition_width * $partition_cut) \
+  / ($base_height - $partition_cut)}]
 
 # Give the rest of the width to the channels, within their limits
 set channel [snap_down [expr {($width_b - $west_width - $east_width - $partition_count * $partition_width) / ($partition_count - 1)}] $site_width]
@@ -67,8 +86,8 @@ set top_area [expr {$core_width * $core_height - $partitions_area}]
 set top_area_b [expr {$core_width * ($core_height - $die_cut) - $partition_count * $partition_width * ($partition_height - $partition_cut)}]
 puts [format "Floorplan: cells %.0f um2 (+%.0f%% growth), SRAMs %.0f um2, partitions %d of %.2f x %.2f um" \
   $cell_area [expr {100 * $growth}] $sram_area $partition_count $partition_width $partition_height]
-puts [format "Floorplan: core %.2f x %.2f um, columns %.2f and %.2f um, channels %.2f um, band %.2f um" \
-  $core_width $core_height $west_width $east_width $channel [expr {abs($band)}]]
+puts [format "Floorplan: core %.2f x %.2f um, columns %.2f and %.2f um, strip %.2f um, channels %.2f um, band %.2f um" \
+  $core_width $core_height $west_width $east_width $strip_height $channel [expr {abs($band)}]]
 puts [format "Floorplan: revision A top %.1f%%, revision B cuts %.2f um (partitions) and %.2f um (die), top %.1f%%" \
   [expr {100 * $content / $top_area}] $partition_cut $die_cut [expr {100 * $content / $top_area_b}]]
 

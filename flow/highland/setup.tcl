@@ -5,11 +5,15 @@ set top_module highland
 set macros {fakeram_256x64 fakeregfile_64x64}
 set hardened_blocks {decoder}
 set partition_level decoder_[string index $::env(LEVEL) end]
-set block_lefs [list build/$partition_level/views/decoder.lef]
+
+# Find the partition's views beside this level's own build folder, which make may put outside build/
+set level_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : [file dirname $::env(OUTPUT)]}]
+set partition_dir [file join [file dirname $level_dir] $partition_level]
+set block_lefs [list $partition_dir/views/decoder.lef]
 set block_libs [list \
-  slow [list build/$partition_level/views/decoder_slow.lib] \
-  fast [list build/$partition_level/views/decoder_fast.lib] \
-  typical [list build/$partition_level/views/decoder_typical.lib]]
+  slow [list $partition_dir/views/decoder_slow.lib] \
+  fast [list $partition_dir/views/decoder_fast.lib] \
+  typical [list $partition_dir/views/decoder_typical.lib]]
 
 # Cell flavours: LVT first, SLVT where timing needs it, and RVT only for the clock gate cell that the RTL names
 set flavours {L SL}
@@ -23,9 +27,13 @@ set keep_modules {}
 
 # Floorplan
 set utilization 0.50
-set growth 0.20
+set growth 0.46
 set core_margin 1.08
-set strip_height 4.32
+set strip_fill 0.40
+set column_registers {
+  west {u_framer.* u_frame_store.* gen_lane*.u_reader.* llr_ready_reg}
+  east {gen_lane*.u_reorder.* u_output.* dec_* short_flags*}
+}
 set channel_min 3.24
 set channel_max 10.0
 set slot_gap 5.0
@@ -43,23 +51,35 @@ set partition_utilization_b 0.55
 
 # Power grid
 set rail_pitch 0.54
-set m5_width 0.12
+set m5_width 0.216
 set m5_pitch 2.16
 set m6_width 0.288
 set m6_pitch 4.32
 set m7_width 0.544
-set m7_pitch 8.64
-set m8_width 1.6
-set m8_pitch 12.0
-set m9_width 1.6
-set m9_pitch 12.0
+set m7_pitch 4.32
+set m8_width 2.0
+set m8_pitch 6.0
+set m9_width 2.0
+set m9_pitch 6.0
 set bump_pitch 50.0
 set bump_size 16.0
 set ir_limit_pct 1.6
+set sizing_density 3.5
 
 # Routing
 set min_layer M2
 set max_layer M7
+set clock_min_layer M4
+set layer_adjustment 0.25
+
+# Clock tree: SRAMs are clocked this far ahead of the registers' mean arrival at SS
+set sram_clock_lead_ps 80
+
+# Repair margins in ps, and the hold buffers allowed at the clock stage as a share of the cells, since the top's
+# first tree needed more than the default 20%
+set max_buffer_percent 60
+set setup_margin 20
+set hold_margin 15
 
 # Scan
 set scan_domains {clk 3 16 ring_clk 1 19}
@@ -69,4 +89,5 @@ set scan_band 10.0
 
 # Placement
 set place_density 0.60
+set repair_fill 0.8
 set tap_distance 25

@@ -1,0 +1,103 @@
+# Highland global placement
+
+source flow/highland/boxes.tcl
+
+# Place by wirelength alone, which puts most cells over the partitions
+global_placement -skip_nesterov_place -density $place_density -pad_left 1 -pad_right 1
+
+# Sort the rows beside the partitions into the west column, the east column and the south strip, and keep the
+# channels between the partitions for repeaters
+set partition_boxes [lmap inst [instances_of decoder] {$inst getBBox}]
+set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box xMin}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box xMax}]]
+set strip_top [expr {[tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMin}]] - [dbu $partition_halo]}]
+set boxes {}
+set areas {west {} east {} strip {}}
+foreach box [free_boxes] {
+  lassign $box x1 y1 x2 y2
+  if {$x2 <= $west_edge} {
+    dict lappend areas west [llength $boxes]
+  } elseif {$x1 >= $east_edge} {
+    dict lappend areas east [llength $boxes]
+  } elseif {$y1 < $strip_top} {
+    dict lappend areas strip [llength $boxes]
+  } else {
+    continue
+  }
+  lappend boxes $box
+}
+set room [box_room $boxes [expr {$place_density - 0.15}]]
+
+# Move the registers of the input logic into the west column, those of the output logic into the east column and
+# the rest into the strip
+set registers {west {} east {} strip {}}
+foreach inst [movable_cells] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set area strip
+  foreach side {west east} {
+    foreach pattern [dict get $column_registers $side] {
+      if {[string match $pattern $name]} { set area $side }
+    }
+  }
+  dict lappend registers $area $inst
+}
+set members {}
+dict for {area cells} $registers {
+  lassign [move_into_boxes $cells $boxes [dict get $areas $area] room] moved area_members
+  puts "Placement: $moved of [llength $cells] registers moved into the $area rows"
+  dict for {index insts} $area_members { dict lappend members $index {*}$insts }
+}
+
+# Place the logic between the registers by wirelength again, with the registers held
+set held [concat {*}[dict values $registers]]
+foreach inst $held { $inst setPlacementStatus FIRM }
+global_placement -skip_nesterov_place -density $place_density -pad_left 1 -pad_right 1
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Move the logic into the nearest rows with room
+set logic [lmap inst [movable_cells] {expr {[string match SDFH* [[$inst getMaster] getName]] ? [continue] : $inst}}]
+lassign [move_into_boxes $logic $boxes [concat {*}[dict values $areas]] room] moved logic_members
+puts "Placement: $moved of [llength $logic] logic cells moved off the partitions and macros"
+dict for {index insts} $logic_members { dict lappend members $index {*}$insts }
+
+# Drop the thinned strips beside the SRAM pins, since the placer counts every blockage in the core against the
+# room of each fence; the room given to each box above keeps the strips thin
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+}
+
+# Fence the cells of each box into it, since the placer spreads a fence's cells over its bounding box and takes
+# blocks outside the fence as free room
+set block [ord::get_db_block]
+set fences {}
+dict for {index cells} $members {
+  set fence [odb::dbRegion_create $block box_$index]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence {*}[lindex $boxes $index]
+  set group [odb::dbGroup_create $fence box_$index]
+  foreach inst $cells { $group addInst $inst }
+  lappend fences $fence
+}
+
+# Spread the cells within their boxes; a thin box can hold the overflow at a quarter, which legalizing then clears
+global_placement -skip_initial_place -density $place_density -overflow 0.25 -pad_left 1 -pad_right 1
+foreach fence $fences {
+  release_fence $fence
+}
+
+# Split scan enable at the port into a branch for the ring clock's registers and one for the rest, since the flow's
+# mode bounds the ring registers' enable to one core period where the others have ten
+set ring_enables [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SE"]
+set core_enables {}
+foreach pin [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] {
+  if {$pin ni $ring_enables} { lappend core_enables $pin }
+}
+set port [lrange [[[ord::get_db_block] findBTerm scan_en] getFirstPinLocation] 1 2]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $core_enables \
+  -location [lmap value $port {microns $value}] -buffer_name core_scan_en_buffer -net_name core_scan_en
+set xs [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+set ys [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
+set middle [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $ring_enables -location $middle \
+  -buffer_name ring_scan_en_buffer -net_name ring_scan_en
