@@ -22,22 +22,26 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 | bench workload on RTL, 3c4f351 |
 | Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | bench workload on RTL, 3c4f351 |
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
-| Setup at SS, 1.0 GHz, `decoder_a` | slack at least 0 | -2.3 ps (4 endpoints), routed, before the ECO stage | decoder_a-final-2, bd376cb |
-| Hold at SS and FF, `decoder_a` | slack at least 0 | +8.8 ps (FF) | decoder_a-final-2, bd376cb |
-| Setup at SS, `highland_a` | slack at least 0 | not routed; placement legal in a trial outside the flow's stages | - |
-| Port registers against the mean clock arrival, `decoder_a` | within 5% of the period (the command's bar on this kit) | 48 ps; skew 72 ps, clock slew 26 ps | decoder_a-final-2, bd376cb |
+| Setup at SS, 1.0 GHz, `decoder_a` | slack at least 0 | +30.9 ps after the ECO stage (-2.3 ps before it) | decoder_a-eco-1, 78480e5 |
+| Hold at SS and FF, `decoder_a` | slack at least 0 | +2.7 ps | decoder_a-eco-1, 78480e5 |
+| Setup and hold, `decoder_b` | slack at least 0 | setup -9.9 ps, hold -3.1 ps (SS) | decoder_b-eco-1, 78480e5 |
+| Setup at SS, `highland_a` | slack at least 0 | -38.6 ps placed (ideal clock); -254.1 ps after the first clock tree and 6,063 hold buffers; not routed | highland_a-cts-1, 04b616f |
+| Port registers against the mean clock arrival, `decoder_a` | within 5% of the period (the command's bar on this kit) | 55.8 ps (48 ps before the ECO's reroute) | decoder_a-eco-1, 78480e5 |
+| Register clock skew, `decoder_a` (own script) | at most 60 ps | 92.6 ps at SS | decoder_a-eco-1, 78480e5 |
+| Slew, `decoder_a` | at most 320 ps (kit) | 4 pins at up to 323 ps | decoder_a-eco-1, 78480e5 |
 | Static IR drop, partition share | at most 0.4% | 0.27% | decoder_a-final-2, bd376cb |
 | Static IR drop, top share | at most 1.6% | 3.32% VDD, 3.41% VSS (floorplan) | highland_a-place-1, 81c317f |
-| DRC and LVS, `decoder_a` | clean | clean (DRC on 50 of 247 windows, as the command samples) | decoder_a-final-2, bd376cb |
-| SLVT share of cells | at most 32% | 0.3% (`decoder_a`) | decoder_a-final-2, bd376cb |
-| Utilization, revision A | 51% partition, 50% top | 51.0% partition (routed) | decoder_a-final-2, bd376cb |
-| Utilization, revision B | 55% partition, 54% top | 55% partition at sizing; `decoder_b` routed with 0 router violations, not yet judged by `signoff` | decoder_b-final-1, bd376cb |
+| DRC and LVS, `decoder_a` | clean | clean (DRC on 50 of 247 windows, as the command samples) | decoder_a-eco-1, 78480e5 |
+| Scan chains, `decoder_a` (own flush simulation) | every chain shifts | 4 chains of 2,362 flops shift | decoder_a-eco-1 netlist, 78480e5 |
+| SLVT share of cells | at most 32% | 0.3% (`decoder_a`), 2.0% (`highland_a` placed) | decoder_a-eco-1, highland_a-cts-1 |
+| Utilization, revision A | 51% partition, 50% top | 50.7% partition (routed, own script); top 46.7% at sizing | decoder_a-eco-1, highland_a-cts-1 |
+| Utilization, revision B | 55% partition, 54% top | 55% partition at sizing, routed clean; top 49.4% at sizing, not built | decoder_b-eco-1, highland_a-cts-1 |
 | B's pins against A's | exact on the kept edges | 160 of 160 partition pins exact (floorplan) | decoder_b floorplan, ed219a7 |
-| Channels between partitions | at most 10 um | 3.24 um | highland_a-place-1, 81c317f |
+| Channels between partitions | at most 10 um | 3.24 um | highland_a-cts-1, 04b616f |
 | Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_a-final-2, bd376cb |
 | Mutants caught | every survivor explained | top bench 28 of 30; partition 29 of 30 | CI, 3c4f351; decoder_a-final-2 |
 | Coverage, `decoder_a` | as the command requires | lines 99.8%, branches 99.4% | decoder_a-final-2, bd376cb |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | `decoder_a` FAIL on setup (-2.3 ps) and slew (11 pins); the other levels not run whole | decoder_a-final-2, bd376cb |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | `decoder_a`: 25 checks pass, port-register spread and 4 slew pins fail; `decoder_b`: slack, slew and port spread fail; the tops are not routed | decoder_a-eco-1, decoder_b-eco-1, 78480e5 |
 
 ## Using the repository
 
