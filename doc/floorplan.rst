@@ -64,7 +64,7 @@ Core                   120.96 x 179.28 um
 Core margin            1.08 um on every side
 Die                    123.12 x 181.44 um
 Utilization at sizing  51.0% (with 20% growth)
-Utilization placed     46.7% (scan swapped, repaired)
+Utilization routed     50.7% (run decoder_a-eco-1)
 =====================  ==========================
 
 Macros
@@ -117,9 +117,11 @@ Power grid
 ~~~~~~~~~~
 
 The cells' M1 and M2 rails are strapped on M5 by pairs of 0.12 um straps
-every 2.16 um, which run the full height of the partition and are its supply
+every 1.08 um, which run the full height of the partition and are its supply
 pins. The SRAMs' M4 supply bars are joined to the M5 straps that cross them.
-The top reaches the partition from its own M6 straps.
+The top reaches the partition from its own M6 straps. At a pitch of 2.16 um
+the drop inside an SRAM's supply bars took the partition to 0.415% against
+its share of 0.4% (run ``decoder_a-final-1``); at 1.08 um it is 0.27%.
 
 Clock tree
 ~~~~~~~~~~
@@ -141,7 +143,7 @@ Top
 Outline
 ~~~~~~~
 
-The top's height is the south strip (4.32 um) plus the partition, plus a
+The top's height is the south strip (7.56 um in run highland_a-cts-1) plus the partition, plus a
 band above the partitions. Its width is the west column, four partitions,
 three channels and the east column. The west column holds the six frame
 slots in two columns of three, both mirrored so that their pins face east,
@@ -278,17 +280,15 @@ south edge that the cut keeps.
 Status
 ------
 
-The partition runs through placement (``make decoder_a-place``): after
-global placement driven by timing, scan stitching, ``repair_design``, setup
-repair and detailed placement, setup slack at the slow corner in functional
-mode is +61.9 ps with no failing endpoint, with 5% OCV, the SRAM derates and
-30 ps of uncertainty, an ideal clock and estimated wires. Hold at the fast
-corner is -12.7 ps before any hold repair. No cell is SLVT. The top's
-placement is not working yet: without a fence the global placer diverges
-(GPL-0305) because cells that start inside the partitions never leave them,
-and with the cells fenced into the rows the placer spreads them over the
-fence's bounding box, so that about 1,200 cells end over the blocks and the
-legalizer cannot move them far enough (DPL-0036). At the floorplan, with no
-wires and the partitions timed by their placed model, the top has +227 ps of
-setup slack. The clock tree stage (``make decoder_a-cts``) is written but
-has not been run.
+Both partitions run to GDS (``make decoder_a-gds``, ``make decoder_b-gds``):
+clock tree, global and detailed routing with no violation, fill, and the ECO
+stage, which repairs slew and setup on the extracted parasitics and routes
+every signal net again. After the ECO, ``decoder_a`` meets setup (+30.9 ps)
+and hold (+2.7 ps) at every corner in both modes in ``signoff run``, with
+routing, DRC, LVS and IR drop (0.27%) clean; four pins miss the kit's slew
+limit by 3 ps and the port registers spread 55.8 ps from the mean clock
+arrival against 50 ps. ``decoder_b`` misses setup by 9.9 ps and hold by
+3.1 ps after the same stage. The top places legally with -38.6 ps of setup
+slack at the slow corner on an ideal clock, but its first clock tree spread
+its registers over 280 ps and needed 6,063 hold buffers, so it is not routed
+yet (run ``highland_a-cts-1``).
