@@ -42,3 +42,8 @@ The same stage on ``decoder_b`` (from a database with +3.3 ps setup) ended
 at -9.9 ps setup and -5.8 ps hold in the flow's own report, because the
 complete reroute changed the parasitics of paths that the repair had not
 touched.
+
+The partition's mutation run in sign-off passed with one survivor, which no
+test catches yet: bit 10 of ``~group_mask`` held at 1 in
+``rtl/decoder_row.sv`` line 220 (row 14's merge). It is listed here until
+the bench gets a case that sees it.
