@@ -37,7 +37,8 @@ outlines below follow these figures.
 Growth
 ~~~~~~
 
-The core of each level is sized for 20% more cell area than synthesis gives.
+The partition's core is sized for 20% more cell area than synthesis gives
+(the top's growth is given under Top).
 The scan swap of ``DFFHQNx1`` (0.292 um2) to ``SDFHx1`` (0.365 um2) adds 9.1%
 in the decoder (689 um2), and the clock tree, timing repair and the hold
 buffers at the SRAM inputs are allowed the other 11%, the lower half of the
@@ -143,18 +144,40 @@ Top
 Outline
 ~~~~~~~
 
-The top's height is the south strip (7.56 um in run highland_a-cts-1) plus the partition, plus a
-band above the partitions. Its width is the west column, four partitions,
-three channels and the east column. The west column holds the six frame
-slots in two columns of three, both mirrored so that their pins face east,
-with a 5 um channel between them for the outer column's pins and a 4 um strip
-east of the inner column; the input logic and the slot crossbar take the room
-above the slots. The east column holds the four reorder buffers in one
-column, pins facing west, with a 4 um strip beside the pins; the output logic
-takes that strip and the room above the buffers.
+The top's height is the south strip plus the partition, plus a band above
+the partitions. Its width is the west column, four partitions, three channels
+and the east column. The west column holds the six frame slots in two columns
+of three, both mirrored so that their pins face east, with a 5 um channel
+between them for the outer column's pins and a 4 um strip east of the inner
+column; the input logic and the slot crossbar take those strips, the gaps
+between the slots and the room above them. The east column holds the four
+reorder buffers in one column, pins facing west, with a 4 um strip beside the
+pins; the output logic takes that strip and the room above the buffers.
+
+The top is sized for 46% more cell area than synthesis gives, which is what
+its placement measured (2,288 um2 placed for 1,573 um2 synthesized). This is
+twice the partition's growth because the LLR and decoded buses, the
+synchronous reset and the scan enable cross the die, and repair buffers them.
+
+The strip holds every register that is not one of the columns' own, which
+are the pipeline stages of the eight buses, the ring node, the counters and
+the snapshot registers, together with the logic around them. The script
+counts these registers' area in the synthesized netlist (574 of 869 um2 of
+registers), gives them the top's share of logic per register area
+(1,573 / 869) and the growth, and spreads the result over the narrowest core
+at 40%, the fill that leaves the stages room along their buses::
+
+    strip = 574 x (1573 / 869) x 1.46 / (0.40 x 557.06) + 0.54 = 7.34 um
+
+rounded up to 7.56 um (28 rows). The 0.54 um is the partitions' halo, whose
+rows are cut. The columns' registers are matched by name in
+``flow/highland/setup.tcl`` (``column_registers``): the framer, the frame
+store, the slot readers and ``llr_ready`` in the west, the reorder buffers,
+the output logic, the ``dec_*`` port registers and the short-frame flags in
+the east.
 
 The width and the band are solved from both revisions' targets at once. With
-``C`` the top's content (1.20 x cells + SRAMs), ``P`` the partitions' total
+``C`` the top's content (1.46 x cells + SRAMs), ``P`` the partitions' total
 area, ``w`` and ``h`` a partition's size, ``H0`` the strip plus ``h``, and
 ``d`` revision B's partition cut (below), revision B's target fixes the core
 width ``W`` independently of the band::
@@ -169,17 +192,20 @@ The channels take whatever width is left after the columns and partitions,
 within 3.24 um (two rows of cells between the partitions' 0.54 um halos) and
 10 um.
 
-=============================  =============================
+=============================  ==============================
 Item                           Value
-=============================  =============================
-Top content ``C``              7,047 um2 (1,897 cells, 5,150 SRAMs)
-Core                           557.06 x 185.76 um
-Die                            559.22 x 187.92 um (2.98:1)
+=============================  ==============================
+Top content ``C``              7,447 um2 (2,297 cells, 5,150
+                               SRAMs)
+South strip                    7.56 um
+Core                           557.06 x 189.00 um
+Die                            559.22 x 191.16 um (2.93:1)
 West and east columns          42.50 and 12.37 um
 Channels                       3.24 um
 Band above the partitions      0 um
-Utilization at sizing          49.9% (target 50%)
-=============================  =============================
+Utilization at sizing          46.7% (target 50%)
+Utilization placed             46.7%
+=============================  ==============================
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -193,64 +219,129 @@ counts the instances of a row from 0.
 ===========================  ==================  =========================  ======
 Instance                     Master              Origin (um)                Orient
 ===========================  ==================  =========================  ======
-u_decoder0 to u_decoder3     decoder             43.596 + 126.36k, 5.400    R0
-gen_slot[0] to [2]           fakeram_256x64      22.822, 5.424 + 46.944k    MY
-gen_slot[3] to [5]           fakeram_256x64      1.080, 5.424 + 46.944k     MY
-gen_lane[0] to [3] reorder   fakeregfile_64x64   549.784, 5.424 + 32.928k   R0
+u_decoder0 to u_decoder3     decoder             43.596 + 126.36k, 8.640    R0
+gen_slot[0] to [2]           fakeram_256x64      22.822, 8.640 + 46.992k    MY
+gen_slot[3] to [5]           fakeram_256x64      1.080, 8.640 + 46.992k     MY
+gen_lane[0] to [3] reorder   fakeregfile_64x64   549.784, 8.640 + 32.95k    R0
 ===========================  ==================  =========================  ======
 
-Rows are cut 0.54 um around every macro and partition, and the same 3 um
-strip at 30% density is held beside each SRAM pin edge during global
-placement. The ``llr_*`` pins are on the west edge and the ``dec_*`` pins on
-the east edge, both on M4 and between the top of the south strip and 2 um
-below revision B's north edge, so that revision B keeps them where they are.
-The clocks, resets, ring and scan pins are on M5 within 40 um of the middle
-of the south edge, and ``pma_flag`` on M5 within 10 um of the middle of the
-north edge. Signals route on M2 to M7.
+Rows are cut 0.54 um around every macro and partition, and a 3 um strip at
+30% density is held beside each SRAM pin edge. The ``llr_*`` pins are on the
+west edge and the ``dec_*`` pins on the east edge, both on M4 and between the
+top of the south strip and 2 um below revision B's north edge, so that
+revision B keeps them where they are. The clocks, resets, ring and scan pins
+are on M5 within 40 um of the middle of the south edge, and ``pma_flag`` on
+M5 within 10 um of the middle of the north edge. Signals route on M2 to M7.
+
+Placement
+~~~~~~~~~
+
+The top's cells have only the strip, the end columns and the channels, and
+the global placer handles neither side of that. Placed in the open, it starts
+the cells over the partitions, where the blocks' density is level and gives no
+force, and it diverges (GPL-0305). Placed in a fence made of all the rows, it
+spreads the cells over the fence's bounding box, since a fence's placer counts
+the blocks that are not in its group as free room, and about 1,300 cells end
+over the partitions where the legalizer cannot reach rows (DPL-0036).
+``flow/highland/place.tcl`` therefore places in these steps:
+
+1. Place by wirelength alone (the placer's initial placement).
+2. Sort the rows beside the partitions into boxes (the rows merged by span)
+   of the west column, the east column and the strip. The channels get no
+   cells here and are kept for repeaters.
+3. Move the columns' registers into the nearest boxes of their column and
+   every other register into the strip, nearest first, each box filled to at
+   most 45% with each cell's padding.
+4. Hold the registers and place by wirelength again, so that the logic
+   settles between its registers, then move it into the nearest boxes that
+   have room.
+5. Fence the cells of each box into that box and spread them with the
+   placer. A box then has no block inside it.
+6. Split scan enable at its port into a branch for the ring clock's registers
+   and one for the rest, since the flow's mode bounds the ring registers'
+   enable to one core period.
+
+The thinned strips beside the SRAM pins are released before the fenced
+placement, since each fence's placer counts every blockage in the core
+against its own room; the boxes' fill already counts them at 30%. After each
+repair, ``flow/highland/eco.tcl`` moves the buffers that repair put over the
+partitions into the nearest rows, at most 80% full, before legalizing.
+
+=========================  ==========================  ==========================
+Item                       Fenced into all rows        Boxes by area
+=========================  ==========================  ==========================
+Cells not placed           1,314 of 11,735 (DPL-0036)  0 of 14,325
+Setup WNS at SS (flow)     not reached                 -6.6 ps
+Setup TNS at SS (flow)     not reached                 -13.7 ps
+Placed cell area           not reached                 2,288 um2 (46.7%)
+Stage run time             8 min to the failure        5 min
+=========================  ==========================  ==========================
+
+The two failing endpoints are ``gen_lane[3].u_reorder.has_word`` (-6.6 ps),
+which the synchronous core reset reaches from its one register in the strip
+through a repair tree that runs west to the slots before it turns east, and
+``scan_out[18]`` (-4.3 ps), whose chain ends on a reorder register in the
+east column, 270 um from the port. The ideal clock and the estimated wires
+make both figures estimates.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
-The top's cells have M1 and M2 rails strapped on M5 (0.12 um pairs every
+The top's cells have M1 and M2 rails strapped on M5 (0.216 um pairs every
 2.16 um) where no partition lies. Above them run M6 (0.288 um every 4.32 um),
-M7 (0.544 um every 8.64 um), M8 and M9 (1.6 um every 12 um, one strap of each
-rail in every pitch). The M6 straps cross every partition and join its M5
+M7 (0.544 um, the widest the kit allows, every 4.32 um), M8 and M9 (2.0 um,
+the widest, every 6 um, one strap of each rail in every pitch, 1.0 um apart
+as wide straps must be). The M6 straps cross every partition and join its M5
 supply pins. The SRAMs' M4 bars join the M5 straps, and M5 joins M6 over them.
 The vias between M6 and M7 are spaced 0.08 um and those between M8 and M9
 0.114 um, as the kit's rules want, and M8 and M9 get the extraction rules'
-resistance (8.4 and 8.9 mohm/um), which the platform leaves at zero.
+resistance (8.4 and 8.9 mohm/um), which the platform leaves at zero. M6 is
+kept at 0.288 um because the buses run on it over the partitions.
 
 The drop is analysed on the floorplan (``make highland_a-ir``) at the
 typical corner, 0.7 V. Each rail is fed from its own bumps, one every 50 um
-in each direction, the ground bumps offset by 25 um in both directions, each
-a 16 um square pad on the M9 straps. The SRAMs draw the analysis powers
-(2.0 mW per 64x64, 2.5 mW per 128x64, 3.0 mW per 256x64), and each partition
-draws its eight SRAMs' 17.0 mW plus its synthesized logic's 25.7 mW, which
-the timer gives at its default activity with an ideal clock, so the figure
-is an estimate without the clock tree.
+in each direction, each a 16 um square pad on the M9 straps. Since the parent
+die's bumps are only modelled, the array is centred on the die: the VDD
+columns stand at the middle (x = 279.61 um) and every 50 um either side, the
+VSS columns half way between them, and both rails share the rows 25 um and
+75 um either side of the middle (y = 20.58, 70.58, 120.58 and 170.58 um). The
+VDD columns end 29.6 um from both edges and the VSS columns 4.6 um from them,
+and no point of the die is more than 30 um in x or 21 um in y from a bump of
+either rail. A pad whose centre falls off the die is left out.
 
-=========================  ===================
-Item                       Value
-=========================  ===================
-Total power                205 mW, 1.98 W/mm2
-VDD worst drop             23.2 mV, 3.32%
-VSS worst rise             23.9 mV, 3.41%
-Top's share                1.6%, missed
-=========================  ===================
+The SRAMs draw the analysis powers (2.0 mW per 64x64, 2.5 mW per 128x64,
+3.0 mW per 256x64), each partition draws its eight SRAMs' 17.0 mW plus its
+synthesized logic's 25.7 mW, and the top's own logic (7.6 mW) is drawn
+through the tap cells, which stand in every row of the top, since its cells
+are not placed yet. The logic figures come from the timer at its default
+activity with an ideal clock, so they are estimates without the clock tree.
+A second case scales the logic until the core draws 3.5 W/mm2, the density
+that the straps are sized for. Both cases must meet the top's share.
 
-The worst drop sits at the reorder buffers on the east edge, 34 um east of
-the last column of bumps. The top's own cells (8.3 mW) are not placed at the
-floorplan stage and are left out of the drop. The grid therefore does not yet
-meet its share: the straps and the bumps at the east edge are the next work.
+============================  ===================  ===================
+Item                          Estimate             Sizing case
+============================  ===================  ===================
+Partition                     42.7 mW              80.9 mW
+Top logic                     7.6 mW               19.0 mW
+Total                         204 mW, 1.94 W/mm2   369 mW, 3.50 W/mm2
+VDD worst drop                9.0 mV, 1.28%        9.4 mV, 1.35%
+VSS worst rise                4.7 mV, 0.68%        7.8 mV, 1.11%
+============================  ===================  ===================
+
+The worst VDD drop sits at the reorder buffers on the east edge, 25 um east
+of the last VDD column, and hardly moves with the logic's power. The
+partitions' pins see at most 8 mV in the sizing case.
 
 Channels and band
 ~~~~~~~~~~~~~~~~~
 
-With the current netlists the channels come out at 2.81 um, under the 3.24 um
-that a row of repeaters needs, so the channels are held at 3.24 um. The band
-then comes out at zero, and the top sits 0.1 point under 50% and revision B
-0.9 point under 54% (see below). A larger top or a smaller partition gives
-the channels their room back and the band its height.
+With the current netlists the channels come out at 0.76 um, under the 3.24 um
+that a row of repeaters needs, so the channels are held at 3.24 um and the
+band comes out at zero. The top then sits 3.3 points under 50% and revision B
+4.6 points under 54% (see below), because the columns are set by their macros,
+the strip by its registers and the channels by their minimum. A larger top
+or a smaller partition gives the channels their room back and the band its
+height.
 
 Revision B
 ----------
@@ -267,7 +358,8 @@ partition core becomes 120.96 x 166.05 um at 55.1%.
 The die cut is the partition cut plus the band, so that the band disappears
 in revision B and the top reaches 54%. With the band at zero in the current
 figures, the die cut equals the partition cut (13.23 um), and the top comes
-to 53.1%. West, south and east pins stay below revision B's north edge, so
+to 49.4%. The cut leaves the strip, the columns' macros and the bump array's
+rows below 170.58 um in place. West, south and east pins stay below revision B's north edge, so
 they keep their coordinates; the ``pma_flag`` pins move with the edge.
 
 The partition of revision B (``decoder_b``) is floorplanned from A's
@@ -288,7 +380,9 @@ and hold (+2.7 ps) at every corner in both modes in ``signoff run``, with
 routing, DRC, LVS and IR drop (0.27%) clean; four pins miss the kit's slew
 limit by 3 ps and the port registers spread 55.8 ps from the mean clock
 arrival against 50 ps. ``decoder_b`` misses setup by 9.9 ps and hold by
-3.1 ps after the same stage. The top places legally with -38.6 ps of setup
-slack at the slow corner on an ideal clock, but its first clock tree spread
-its registers over 280 ps and needed 6,063 hold buffers, so it is not routed
+3.1 ps after the same stage. The top places legally with -6.6 ps of setup
+slack (-13.7 ps in all) at the slow corner on an ideal clock, and its static
+drop at the floorplan is 1.28% on VDD and 0.68% on VSS, 1.35% and 1.11% at
+3.5 W/mm2, within its 1.6% share. Its first clock tree spread its
+registers over 280 ps and needed 6,063 hold buffers, so it is not routed
 yet (run ``highland_a-cts-1``).

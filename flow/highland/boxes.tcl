@@ -37,7 +37,7 @@ proc movable_cells {} {
 }
 
 # Move the given cells into the nearest of the given boxes that still has room, nearest cells first and each with
-# its padding, and list the cells of each box
+# its padding, or into the nearest box when none has room, and list the cells of each box
 proc move_into_boxes {cells boxes indexes room_name} {
   upvar $room_name room
   set padding [dbu [expr {2 * $::site_width}]]
@@ -62,10 +62,14 @@ proc move_into_boxes {cells boxes indexes room_name} {
     lassign $candidate nearest inst choices
     set bbox [$inst getBBox]
     set area [expr {double([$bbox getDX] + $padding) * [$bbox getDY]}]
+    set chosen [lindex $choices 0]
     foreach choice $choices {
-      lassign $choice distance index nx ny
-      if {[lindex $room $index] >= $area} break
+      if {[lindex $room [lindex $choice 1]] >= $area} {
+        set chosen $choice
+        break
+      }
     }
+    lassign $chosen distance index nx ny
     lset room $index [expr {[lindex $room $index] - $area}]
 
     # Scatter the moved cells a little, since cells stacked on one point get equal forces in the placer

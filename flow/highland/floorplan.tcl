@@ -86,6 +86,8 @@ set top_area [expr {$core_width * $core_height - $partitions_area}]
 set top_area_b [expr {$core_width * ($core_height - $die_cut) - $partition_count * $partition_width * ($partition_height - $partition_cut)}]
 puts [format "Floorplan: cells %.0f um2 (+%.0f%% growth), SRAMs %.0f um2, partitions %d of %.2f x %.2f um" \
   $cell_area [expr {100 * $growth}] $sram_area $partition_count $partition_width $partition_height]
+puts [format "Floorplan: strip registers %.0f of %.0f um2 of registers, strip cells %.0f um2" \
+  $strip_flop_area $flop_area $strip_cells]
 puts [format "Floorplan: core %.2f x %.2f um, columns %.2f and %.2f um, strip %.2f um, channels %.2f um, band %.2f um" \
   $core_width $core_height $west_width $east_width $strip_height $channel [expr {abs($band)}]]
 puts [format "Floorplan: revision A top %.1f%%, revision B cuts %.2f um (partitions) and %.2f um (die), top %.1f%%" \

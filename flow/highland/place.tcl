@@ -67,8 +67,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
 }
 
-# Fence the cells of each box into it, since the placer spreads a fence's cells over its bounding box and takes
-# blocks outside the fence as free room
+# Fence the cells of each box into it, since the placer spreads a fence's cells over the fence's bounding box and
+# counts the blocks that are not in the fence's group as free room
 set block [ord::get_db_block]
 set fences {}
 dict for {index cells} $members {
