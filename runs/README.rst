@@ -21,6 +21,7 @@ decoder_b-final-1   bd376cb  detailed route  +3.3      0        +5.9   0        
 decoder_a-eco-1     78480e5  sign-off        +30.9     0        +2.7   0         0       9,023
 decoder_b-eco-1     78480e5  sign-off        -9.9      -10.8    -3.1   0         -       -
 highland_a-cts-1    04b616f  clock tree      -254.1    -50,818  +7.5   -         -       -
+highland_a-place-2  d2187a8  detailed place  -6.6      -13.7    -      -         -       -
 ==================  =======  ==============  ========  =======  =====  ========  ======  ==========
 
 Records:
@@ -29,4 +30,5 @@ Records:
 * :doc:`highland_a-place-1`
 * :doc:`decoder_a-route-1`, which also covers decoder_a-final-1 and decoder_a-final-2
 * :doc:`decoder_a-eco-1`, which also covers decoder_b-eco-1
+* :doc:`highland_a-place-2`
 * :doc:`highland_a-cts-1`

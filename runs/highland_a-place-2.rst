@@ -2,7 +2,7 @@ highland_a-place-2
 ==================
 
 The top's placement and floorplan-stage drop with the top's own scripts of
-commit 0c0c0c0 (``make THREADS=4 DECODER_VIEW_STAGE=3_place highland_a-place
+commit d2187a8 (``make THREADS=4 DECODER_VIEW_STAGE=3_place highland_a-place
 highland_a-ir``, the partition's views from its placed database).
 
 The fenced global placement of ``highland_a-place-1`` spread the fence's

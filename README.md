@@ -25,12 +25,12 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Setup at SS, 1.0 GHz, `decoder_a` | slack at least 0 | +30.9 ps after the ECO stage (-2.3 ps before it) | decoder_a-eco-1, 78480e5 |
 | Hold at SS and FF, `decoder_a` | slack at least 0 | +2.7 ps | decoder_a-eco-1, 78480e5 |
 | Setup and hold, `decoder_b` | slack at least 0 | setup -9.9 ps, hold -3.1 ps (SS) | decoder_b-eco-1, 78480e5 |
-| Setup at SS, `highland_a` | slack at least 0 | -38.6 ps placed (ideal clock); -254.1 ps after the first clock tree and 6,063 hold buffers; not routed | highland_a-cts-1, 04b616f |
+| Setup at SS, `highland_a` | slack at least 0 | -6.6 ps placed (ideal clock); -254.1 ps after the first clock tree and 6,063 hold buffers; not routed | highland_a-place-2, d2187a8; highland_a-cts-1, 04b616f |
 | Port registers against the mean clock arrival, `decoder_a` | within 5% of the period (the command's bar on this kit) | 55.8 ps (48 ps before the ECO's reroute) | decoder_a-eco-1, 78480e5 |
 | Register clock skew, `decoder_a` (own script) | at most 60 ps | 92.6 ps at SS | decoder_a-eco-1, 78480e5 |
 | Slew, `decoder_a` | at most 320 ps (kit) | 4 pins at up to 323 ps | decoder_a-eco-1, 78480e5 |
 | Static IR drop, partition share | at most 0.4% | 0.27% | decoder_a-final-2, bd376cb |
-| Static IR drop, top share | at most 1.6% | 3.32% VDD, 3.41% VSS (floorplan) | highland_a-place-1, 81c317f |
+| Static IR drop, top share | at most 1.6% | 1.28% VDD, 0.68% VSS at the floorplan; 1.35% and 1.11% at 3.5 W/mm2 | highland_a-place-2, d2187a8 |
 | DRC and LVS, `decoder_a` | clean | clean (DRC on 50 of 247 windows, as the command samples) | decoder_a-eco-1, 78480e5 |
 | Scan chains, `decoder_a` (own flush simulation) | every chain shifts | 4 chains of 2,362 flops shift | decoder_a-eco-1 netlist, 78480e5 |
 | SLVT share of cells | at most 32% | 0.3% (`decoder_a`), 2.0% (`highland_a` placed) | decoder_a-eco-1, highland_a-cts-1 |
