@@ -150,6 +150,11 @@ $(eval $(call level_rules,decoder_b,decoder,$(BUILD)/decoder_a/2_floorplan.odb,)
 $(eval $(call level_rules,highland_a,highland,,$(decoder_a_VIEWS),$(BUILD)/decoder_a/views/decoder.lef,$(BUILD)/decoder_a/7_eco.gds))
 $(eval $(call level_rules,highland_b,highland,$(BUILD)/highland_a/2_floorplan.odb,$(decoder_b_VIEWS),$(BUILD)/decoder_b/views/decoder.lef,$(BUILD)/decoder_b/7_eco.gds))
 
+# The ECO stage records the partition's mean clock arrival, which the top's tree balances against
+$(BUILD)/decoder_a/clock_latency.txt $(BUILD)/decoder_b/clock_latency.txt: %/clock_latency.txt: %/7_eco.odb ;
+$(BUILD)/highland_a/4_cts.inputs: $(BUILD)/decoder_a/clock_latency.txt
+$(BUILD)/highland_b/4_cts.inputs: $(BUILD)/decoder_b/clock_latency.txt
+
 # Logic power of the partition, and the top's static drop at the floorplan
 $(BUILD)/decoder_a/power.inputs: $(BUILD)/decoder_a/2_floorplan.odb flow/power.tcl $(FLOW_LIB) FORCE
 	$(call record_inputs,)
@@ -166,6 +171,22 @@ $(BUILD)/highland_a/2_ir.rpt: $(BUILD)/highland_a/2_ir.inputs
 
 .PHONY: highland_a-ir
 highland_a-ir: $(BUILD)/highland_a/2_ir.rpt
+
+$(BUILD)/decoder_b/power.inputs: $(BUILD)/decoder_b/2_floorplan.odb flow/power.tcl $(FLOW_LIB) FORCE
+	$(call record_inputs,)
+
+$(BUILD)/decoder_b/power.txt: $(BUILD)/decoder_b/power.inputs
+	$(call run_stage,decoder_b,power,decoder)
+
+$(BUILD)/highland_b/2_ir.inputs: $(BUILD)/highland_b/2_floorplan.odb $(BUILD)/decoder_b/power.txt \
+  $(decoder_b_VIEWS) flow/ir.tcl $(FLOW_LIB) flow/highland/setup.tcl FORCE
+	$(call record_inputs,)
+
+$(BUILD)/highland_b/2_ir.rpt: $(BUILD)/highland_b/2_ir.inputs
+	$(call run_stage,highland_b,ir,highland)
+
+.PHONY: highland_b-ir
+highland_b-ir: $(BUILD)/highland_b/2_ir.rpt
 
 # Hand-off views of a revision: GDS, LEF abstract, Liberty per corner, netlists, SPEF and the SDC of each mode
 define handoff_rules

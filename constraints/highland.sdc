@@ -81,12 +81,13 @@ set_input_delay {*}$ring_outside -min 0 [get_ports scan_in[19]]
 set_output_delay {*}$ring_outside -max $scan_budget [get_ports scan_out[19]]
 set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[19]]
 
-# Resets, each launched from its own clock, half their one-period bound outside in either mode
+# Resets, each launched from its own clock, half their one-period bound outside in either mode. Their bound below
+# ignores clock latency, so the delay counts from the clock edge itself and not from a register's arrival.
 set reset_budget 500
-set_input_delay {*}$core_outside -max $reset_budget [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside -max $reset_budget [get_ports ring_rst_n]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+set_input_delay -clock clk -max $reset_budget [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max $reset_budget [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 
 # Bound the asynchronous resets to one core period ahead of their synchronizers, and drop their hold checks.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
@@ -102,4 +103,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

@@ -150,6 +150,14 @@ if {$annotated} {
 # Propagate the clocks once both levels' trees and wires are read
 set ::clock_tree_built [expr {$annotated == 2}]
 read_constraints $sdc
+
+# Derate every SRAM of both levels as each level's constraints derate its own, since the top's SDC names only the
+# top's SRAMs and the partition's views are flattened here
+set sram_cells [get_lib_cells [lmap macro $macros {string cat */ $macro}]]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+puts "Derates: [llength $sram_cells] SRAM cells at 10%"
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
   puts "Clocks: propagated"

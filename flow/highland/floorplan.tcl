@@ -8,12 +8,24 @@ set partition_utilization_b [$partition_settings eval set utilization_b]
 set partition_core_margin [$partition_settings eval set core_margin]
 interp delete $partition_settings
 
-# Measure the partitions, the SRAMs and the top's own cells
+# Measure the partitions
 set partition_master [[ord::get_db] findMaster decoder]
 set partition_width [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
 set partitions [instances_of decoder]
 set partition_count [llength $partitions]
+
+# Size revision B from revision A's partition outline, since this level reads the cut partition's abstract
+set revision [string index $level end]
+if {$revision eq "b"} {
+  set revision_a [odb::dbDatabase_create]
+  odb::read_db $revision_a [file dirname $build_dir]/highland_a/2_floorplan.odb
+  set block_a [[$revision_a getChip] getBlock]
+  set partition_height_b $partition_height
+  set partition_height [microns [[$revision_a findMaster decoder] getHeight]]
+}
+
+# Measure the SRAMs and the top's own cells
 set partitions_area [expr {$partition_count * $partition_width * $partition_height}]
 set sram_area 0.0
 foreach master $macros {
@@ -80,6 +92,7 @@ set core_width [expr {$west_width + $east_width + $partition_count * $partition_
 set band [snap_up [expr {max(0.0, ($content / $utilization + $partitions_area) / $core_width - $base_height)}] $row_height]
 set core_height [expr {$base_height + $band}]
 set die_cut [expr {$partition_cut + $band}]
+set height_b [expr {$core_height - $die_cut}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set top_area [expr {$core_width * $core_height - $partitions_area}]
@@ -93,6 +106,26 @@ puts [format "Floorplan: core %.2f x %.2f um, columns %.2f and %.2f um, strip %.
 puts [format "Floorplan: revision A top %.1f%%, revision B cuts %.2f um (partitions) and %.2f um (die), top %.1f%%" \
   [expr {100 * $content / $top_area}] $partition_cut $die_cut [expr {100 * $content / $top_area_b}]]
 
+# Check revision B's inputs: the partition's abstract must be cut by exactly the partition cut, and revision A's
+# database must hold the outline derived above, or its pins and macros would be copied from a stale floorplan
+if {$revision eq "b"} {
+  if {[dbu $partition_height_b] != [dbu [expr {$partition_height - $partition_cut}]]} {
+    error "partition abstract is $partition_height_b um high, not revision A's $partition_height um less the cut"
+  }
+  set die_a [$block_a getDieArea]
+  if {[$die_a xMax] != [dbu $die_width] || [$die_a yMax] != [dbu $die_height]} {
+    error "revision A's floorplan is [microns [$die_a xMax]] x [microns [$die_a yMax]] um, not $die_width x $die_height um"
+  }
+}
+
+# Cut revision B's die from the north
+if {$revision eq "b"} {
+  set core_height $height_b
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  puts [format "Floorplan: revision B core %.2f x %.2f um, die %.2f x %.2f um" \
+    $core_width $core_height $die_width $die_height]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -101,7 +134,6 @@ set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
 set row_bottom [expr {$core_bottom + $strip_height}]
-set height_b [expr {$core_height - $die_cut}]
 
 # Stand the partitions side by side on the south strip, decoder 0 at the west
 for {set index 0} {$index < $partition_count} {incr index} {
@@ -128,6 +160,17 @@ for {set index 0} {$index < [llength $reorders]} {incr index} {
   place_fixed [lindex $reorders $index] [expr {$core_right - $reorder_width}] $y R0
 }
 
+# Check that revision B's partitions and macros stand where revision A has them
+if {$revision eq "b"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set source [$block_a findInst [$inst getName]]
+    if {$source eq "NULL" || [$source getLocation] ne [$inst getLocation] || [$source getOrient] ne [$inst getOrient]} {
+      error "[$inst getName] does not stand where revision A has it"
+    }
+  }
+}
+
 # Cut the rows under the macros and partitions, and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
@@ -141,15 +184,47 @@ foreach master $macros {
 
 # Put the streams on the west and east edges below revision B's north edge, the ring, clocks and scan
 # in the middle of the south edge, and the flags in the middle of the north edge
-set side_low $row_bottom
-set side_high [expr {$core_bottom + $height_b - 2.0}]
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region left:${side_low}-$side_high -pin_names [get_ports llr_*]
-set_io_pin_constraint -region right:${side_low}-$side_high -pin_names [get_ports dec_*]
-set_io_pin_constraint -region bottom:[expr {$middle - 40}]-[expr {$middle + 40}] \
-  -pin_names [get_ports {clk rst_n ring_* scan_*}]
-set_io_pin_constraint -region top:[expr {$middle - 10}]-[expr {$middle + 10}] -pin_names [get_ports pma_flag*]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {$revision eq "a"} {
+  set side_low $row_bottom
+  set side_high [expr {$core_bottom + $height_b - 2.0}]
+  set middle [expr {$die_width / 2}]
+  set_io_pin_constraint -region left:${side_low}-$side_high -pin_names [get_ports llr_*]
+  set_io_pin_constraint -region right:${side_low}-$side_high -pin_names [get_ports dec_*]
+  set_io_pin_constraint -region bottom:[expr {$middle - 40}]-[expr {$middle + 40}] \
+    -pin_names [get_ports {clk rst_n ring_* scan_*}]
+  set_io_pin_constraint -region top:[expr {$middle - 10}]-[expr {$middle + 10}] -pin_names [get_ports pma_flag*]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
+
+# Copy revision A's pins shape by shape, and move the pins of its north edge down with the edge
+if {$revision eq "b"} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set north_a [[$block_a getDieArea] yMax]
+  set north_b [[$block getDieArea] yMax]
+  set copied 0
+  set moved 0
+  foreach source [$block_a getBTerms] {
+    if {[$source getSigType] in {POWER GROUND}} continue
+    set bterm [$block findBTerm [$source getName]]
+    foreach source_pin [$source getBPins] {
+      set shift [expr {[[$source_pin getBBox] yMax] == $north_a ? $north_a - $north_b : 0}]
+      if {$shift == 0 && [[$source_pin getBBox] yMax] > $north_b} {
+        error "pin [$source getName] of revision A lies above revision B's north edge"
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box [$source_pin getBoxes] {
+        set layer [$tech findLayer [[$box getTechLayer] getName]]
+        odb::dbBox_create $bpin $layer [$box xMin] [expr {[$box yMin] - $shift}] [$box xMax] [expr {[$box yMax] - $shift}]
+        incr copied
+      }
+      $bpin setPlacementStatus PLACED
+      if {$shift} { incr moved }
+    }
+  }
+  odb::dbDatabase_destroy $revision_a
+  puts "Floorplan: $copied pins copied from revision A, $moved of them moved down with the north edge"
+}
 
 # Build the grid: rails, M5 straps in the cell areas, M6 over the partitions, M7 to M9 for the bumps
 connect_supplies

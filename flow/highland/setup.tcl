@@ -72,8 +72,18 @@ set max_layer M7
 set clock_min_layer M4
 set layer_adjustment 0.25
 
-# Clock tree: SRAMs are clocked this far ahead of the registers' mean arrival at SS
+# Clock tree: registers hang on taps of a grid, SRAMs are clocked this far ahead of the registers' mean arrival at
+# SS, and each partition's clock pin is fed by its own line of buffers, reaching the pin by the registers' arrival
+# less the partition's insertion delay
+set tap_pitch 40.0
+set repeater_step 50.0
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set pad_buffer BUFx4_ASAP7_75t_L
+set sram_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead_ps 80
+set sram_tap_room_ps 30
+set line_step 60.0
+set line_room_ps 10
 
 # Repair margins in ps, and the hold buffers allowed at the clock stage as a share of the cells, since the top's
 # first tree needed more than the default 20%
