@@ -49,26 +49,44 @@ set reorder_master [[ord::get_db] findMaster fakeregfile_64x64]
 set reorder_width [microns [$reorder_master getWidth]]
 set reorder_height [microns [$reorder_master getHeight]]
 set slot_channel [snap_up [expr {2 * $macro_halo + $hold_room}] $site_width]
-set west_width [snap_up [expr {2 * $slot_width + $slot_channel + $macro_halo + $hold_room}] $site_width]
-set east_width [snap_up [expr {$reorder_width + $macro_halo + $hold_room}] $site_width]
 
 # Size the strip for the registers that are not the columns' own, with the top's logic for each register and the
-# growth, filled to the strip's share and spread over the narrowest core
+# growth, filled to the strip's share and spread under the partitions and channels at their narrowest, since the
+# columns' rows hold the columns' own logic
 set flop_area 0.0
 set strip_flop_area 0.0
+set column_flop_area {west 0.0 east 0.0}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![string match DFF* [$master getName]]} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set flop_area [expr {$flop_area + $area}]
-  set in_column 0
-  foreach pattern [concat {*}[dict values $column_registers]] {
-    if {[string match $pattern [$inst getName]]} { set in_column 1 }
+  set column strip
+  dict for {side patterns} $column_registers {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { set column $side }
+    }
   }
-  if {!$in_column} { set strip_flop_area [expr {$strip_flop_area + $area}] }
+  if {$column eq "strip"} {
+    set strip_flop_area [expr {$strip_flop_area + $area}]
+  } else {
+    dict set column_flop_area $column [expr {[dict get $column_flop_area $column] + $area}]
+  }
 }
 set strip_cells [expr {$strip_flop_area * $cell_area / $flop_area * (1 + $growth)}]
-set narrowest [expr {$west_width + $east_width + $partition_count * $partition_width + ($partition_count - 1) * $channel_min}]
+
+# Give each column's logic room beside its macro stack, at the strip's fill over revision B's column height, with the
+# hold room on top for the SRAM inputs' hold buffers; with the larger of the two alone, global routing overflowed M6
+# and the vertical layers beside the reorder buffers' pins
+set column_height [expr {$partition_height - $partition_cut}]
+set column_room {}
+foreach side {west east} {
+  set cells [expr {[dict get $column_flop_area $side] * $cell_area / $flop_area * (1 + $growth)}]
+  dict set column_room $side [expr {$hold_room + $cells / ($strip_fill * $column_height)}]
+}
+set west_width [snap_up [expr {2 * $slot_width + $slot_channel + $macro_halo + [dict get $column_room west]}] $site_width]
+set east_width [snap_up [expr {$reorder_width + $macro_halo + [dict get $column_room east]}] $site_width]
+set narrowest [expr {$partition_count * $partition_width + ($partition_count - 1) * $channel_min}]
 set strip_height [snap_up [expr {$strip_cells / ($strip_fill * $narrowest) + $partition_halo}] $row_height]
 
 # Solve the core width from revision B's target, which the band above the partitions does not change
@@ -101,6 +119,8 @@ puts [format "Floorplan: cells %.0f um2 (+%.0f%% growth), SRAMs %.0f um2, partit
   $cell_area [expr {100 * $growth}] $sram_area $partition_count $partition_width $partition_height]
 puts [format "Floorplan: strip registers %.0f of %.0f um2 of registers, strip cells %.0f um2" \
   $strip_flop_area $flop_area $strip_cells]
+puts [format "Floorplan: column logic room %.2f um west and %.2f um east" [dict get $column_room west] \
+  [dict get $column_room east]]
 puts [format "Floorplan: core %.2f x %.2f um, columns %.2f and %.2f um, strip %.2f um, channels %.2f um, band %.2f um" \
   $core_width $core_height $west_width $east_width $strip_height $channel [expr {abs($band)}]]
 puts [format "Floorplan: revision A top %.1f%%, revision B cuts %.2f um (partitions) and %.2f um (die), top %.1f%%" \
@@ -185,11 +205,15 @@ foreach master $macros {
 # Put the streams on the west and east edges below revision B's north edge, the ring, clocks and scan
 # in the middle of the south edge, and the flags in the middle of the north edge
 if {$revision eq "a"} {
-  set side_low $row_bottom
   set side_high [expr {$core_bottom + $height_b - 2.0}]
+  set west_low [expr {[tcl::mathfunc::max {*}[lmap inst $slots {microns [[$inst getBBox] yMax]}]] + $slot_gap}]
+  set east_low [expr {[tcl::mathfunc::max {*}[lmap inst $reorders {microns [[$inst getBBox] yMax]}]] + $slot_gap}]
   set middle [expr {$die_width / 2}]
-  set_io_pin_constraint -region left:${side_low}-$side_high -pin_names [get_ports llr_*]
-  set_io_pin_constraint -region right:${side_low}-$side_high -pin_names [get_ports dec_*]
+
+  # Keep the stream pins above the macro columns, since the slots and reorder buffers stand a micron from the
+  # edge and the wires to pins behind them overflowed M6 across the east end
+  set_io_pin_constraint -region left:${west_low}-$side_high -pin_names [get_ports llr_*]
+  set_io_pin_constraint -region right:${east_low}-$side_high -pin_names [get_ports dec_*]
   set_io_pin_constraint -region bottom:[expr {$middle - 40}]-[expr {$middle + 40}] \
     -pin_names [get_ports {clk rst_n ring_* scan_*}]
   set_io_pin_constraint -region top:[expr {$middle - 10}]-[expr {$middle + 10}] -pin_names [get_ports pma_flag*]

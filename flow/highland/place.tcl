@@ -2,6 +2,19 @@
 
 source flow/highland/boxes.tcl
 
+# Take out the synthesized buffer trees, since they know no placement and the reset's tree came out as a chain of
+# buffers wandering across the die (-375 ps); repair after placement buffers the nets again by their loads' places
+set synthesis_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && [regexp {^_[0-9]+_$} [$inst getName]]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+puts "Placement: [llength $synthesis_buffers] synthesized buffers taken out"
+
 # Place by wirelength alone, which puts most cells over the partitions
 global_placement -skip_nesterov_place -density $place_density -pad_left 1 -pad_right 1
 
