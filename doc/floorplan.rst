@@ -148,11 +148,21 @@ The top's height is the south strip plus the partition, plus a band above
 the partitions. Its width is the west column, four partitions, three channels
 and the east column. The west column holds the six frame slots in two columns
 of three, both mirrored so that their pins face east, with a 5 um channel
-between them for the outer column's pins and a 4 um strip east of the inner
+between them for the outer column's pins and a strip east of the inner
 column; the input logic and the slot crossbar take those strips, the gaps
 between the slots and the room above them. The east column holds the four
-reorder buffers in one column, pins facing west, with a 4 um strip beside the
+reorder buffers in one column, pins facing west, with a strip beside the
 pins; the output logic takes that strip and the room above the buffers.
+
+Each column's strip beside its pins is sized from the column's own
+registers (``column_registers``) in the same way as the south strip below:
+their share of the top's logic with the growth, at 40% fill over revision
+B's column height, plus the 3 um hold room for the SRAM inputs' hold
+buffers. That gives 9.75 um in the west and 7.86 um in the east. With the
+hold room alone (4 um of free rows), global routing of the first routed
+trial overflowed M6 and the vertical layers beside the reorder buffers' pins
+(3,846 overflows), and with the larger of the two alone it still left 1,076
+there.
 
 The top is sized for 46% more cell area than synthesis gives, which is what
 its placement measured (2,288 um2 placed for 1,573 um2 synthesized). This is
@@ -164,12 +174,13 @@ are the pipeline stages of the eight buses, the ring node, the counters and
 the snapshot registers, together with the logic around them. The script
 counts these registers' area in the synthesized netlist (574 of 869 um2 of
 registers), gives them the top's share of logic per register area
-(1,573 / 869) and the growth, and spreads the result over the narrowest core
-at 40%, the fill that leaves the stages room along their buses::
+(1,573 / 869) and the growth, and spreads the result at 40%, the fill that
+leaves the stages room along their buses, under the four partitions and the
+three channels (502.2 um), since the columns' rows hold the columns' logic::
 
-    strip = 574 x (1573 / 869) x 1.46 / (0.40 x 557.06) + 0.54 = 7.34 um
+    strip = 574 x (1573 / 869) x 1.46 / (0.40 x 502.2) + 0.54 = 8.09 um
 
-rounded up to 7.56 um (28 rows). The 0.54 um is the partitions' halo, whose
+rounded up to 8.10 um (30 rows). The 0.54 um is the partitions' halo, whose
 rows are cut. The columns' registers are matched by name in
 ``flow/highland/setup.tcl`` (``column_registers``): the framer, the frame
 store, the slot readers and ``llr_ready`` in the west, the reorder buffers,
@@ -197,14 +208,13 @@ Item                           Value
 =============================  ==============================
 Top content ``C``              7,447 um2 (2,297 cells, 5,150
                                SRAMs)
-South strip                    7.56 um
-Core                           557.06 x 189.00 um
-Die                            559.22 x 191.16 um (2.93:1)
-West and east columns          42.50 and 12.37 um
+South strip                    8.10 um
+Core                           568.67 x 189.54 um
+Die                            570.83 x 191.70 um (2.98:1)
+West and east columns          49.25 and 17.23 um
 Channels                       3.24 um
 Band above the partitions      0 um
-Utilization at sizing          46.7% (target 50%)
-Utilization placed             46.7%
+Utilization at sizing          40.4% (target 50%)
 =============================  ==============================
 
 Macros and pins
@@ -227,9 +237,11 @@ gen_lane[0] to [3] reorder   fakeregfile_64x64   549.784, 8.640 + 32.95k    R0
 
 Rows are cut 0.54 um around every macro and partition, and a 3 um strip at
 30% density is held beside each SRAM pin edge. The ``llr_*`` pins are on the
-west edge and the ``dec_*`` pins on the east edge, both on M4 and between the
-top of the south strip and 2 um below revision B's north edge, so that
-revision B keeps them where they are. The clocks, resets, ring and scan pins
+west edge and the ``dec_*`` pins on the east edge, both on M4, from 5 um above
+the top of their column's macro stack to 2 um below revision B's north edge,
+so that revision B keeps them where they are. The slots and the reorder
+buffers stand one micron from the die's edge, and with the pins beside them
+the wires to the pins overflowed M6 across the east end. The clocks, resets, ring and scan pins
 are on M5 within 40 um of the middle of the south edge, and ``pma_flag`` on
 M5 within 10 um of the middle of the north edge. Signals route on M2 to M7.
 
@@ -277,12 +289,37 @@ Placed cell area           not reached                 2,288 um2 (46.7%)
 Stage run time             8 min to the failure        5 min
 =========================  ==========================  ==========================
 
-The two failing endpoints are ``gen_lane[3].u_reorder.has_word`` (-6.6 ps),
+The table is from the first sizing (run ``highland_a-place-2``). The two
+failing endpoints there were ``gen_lane[3].u_reorder.has_word`` (-6.6 ps),
 which the synchronous core reset reaches from its one register in the strip
 through a repair tree that runs west to the slots before it turns east, and
-``scan_out[18]`` (-4.3 ps), whose chain ends on a reorder register in the
-east column, 270 um from the port. The ideal clock and the estimated wires
-make both figures estimates.
+``scan_out[18]`` (-4.3 ps), whose chain ends on a reorder register in the east
+column, 270 um from the port. The ideal clock and the estimated wires make
+both figures estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The top's registers are grouped into taps on a 40 um grid, and a clock gate
+gets a tap of its own. A trunk buffer at the clock pin drives the head of the
+register tree and one line of buffers (one every 60 um along the strip) to
+each partition's clock pin. From the head, a binary tree of buffers placed by
+the clock script reaches the taps: each half of the taps hangs on a buffer at
+its tap nearest the driver, with a repeater every 50 um, so no path turns
+back towards the pin. The tree builder builds only each tap's local tree, the
+gated branches and the ring clock's tree. The tree builder's own H-tree ran
+over the partitions, where no buffer can stand, and spread the registers
+over 180 ps.
+
+The taps are padded with buffers to the latest one. The partitions' registers
+are clocked 338 ps after their pins (the mean arrival that the partition's ECO
+stage records), so the register tree is delayed until the slowest line can
+reach its partition by the registers' arrival less that latency, and each
+line is then padded to it. Each SRAM is clocked from a buffer at its clock
+pins, fed from the nearest distribution net that arrives early enough and
+padded to 80 ps before the registers. The figures at SS on placement
+parasitics are in run ``highland_a-cts-2``: taps at 449 to 484 ps, registers
+at 525 ps on average, partition pins within 12 ps of their targets.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -335,11 +372,13 @@ partitions' pins see at most 8 mV in the sizing case.
 Channels and band
 ~~~~~~~~~~~~~~~~~
 
-With the current netlists the channels come out at 0.76 um, under the 3.24 um
-that a row of repeaters needs, so the channels are held at 3.24 um and the
-band comes out at zero. The top then sits 3.3 points under 50% and revision B
-4.6 points under 54% (see below), because the columns are set by their macros,
-the strip by its registers and the channels by their minimum. A larger top
+With the current netlists the channels come out below zero, under the
+3.24 um that a row of repeaters needs, so the channels are held at 3.24 um
+and the band comes out at zero. The top then sits 9.6 points under 50% and
+revision B 11.3 points under 54% (see below), because the columns are set by
+their macros and their logic, the strip by its registers and the channels by
+their minimum. The columns' logic room, which routing needed, cost 6.3 points
+against the first sizing (46.7%). A larger top
 or a smaller partition gives the channels their room back and the band its
 height.
 
@@ -358,9 +397,12 @@ partition core becomes 120.96 x 166.05 um at 55.1%.
 The die cut is the partition cut plus the band, so that the band disappears
 in revision B and the top reaches 54%. With the band at zero in the current
 figures, the die cut equals the partition cut (13.23 um), and the top comes
-to 49.4%. The cut leaves the strip, the columns' macros and the bump array's
-rows below 170.58 um in place. West, south and east pins stay below revision B's north edge, so
-they keep their coordinates; the ``pma_flag`` pins move with the edge.
+to 42.7%. The cut leaves the strip and the columns' macros in place, and the
+bump array is centred on revision B's die again. West, south and east pins
+stay below revision B's north edge, so they keep their coordinates; the
+floorplan script copies them shape by shape from revision A's floorplan
+database, moves the ``pma_flag`` pins down with the north edge, and stops if
+a macro or partition does not stand where revision A has it.
 
 The partition of revision B (``decoder_b``) is floorplanned from A's
 synthesized netlist with the same script. Its macros keep their columns and

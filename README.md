@@ -25,23 +25,25 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Setup at SS, 1.0 GHz, `decoder_a` | slack at least 0 | +30.9 ps after the ECO stage (-2.3 ps before it) | decoder_a-eco-1, 78480e5 |
 | Hold at SS and FF, `decoder_a` | slack at least 0 | +2.7 ps | decoder_a-eco-1, 78480e5 |
 | Setup and hold, `decoder_b` | slack at least 0 | setup -9.9 ps, hold -3.1 ps (SS) | decoder_b-eco-1, 78480e5 |
-| Setup at SS, `highland_a` | slack at least 0 | -6.6 ps placed (ideal clock); -254.1 ps after the first clock tree and 6,063 hold buffers; not routed | highland_a-place-2, d2187a8; highland_a-cts-1, 04b616f |
+| Setup at SS, `highland_a` | slack at least 0 | -71.3 ps after the clock tree (flow's figure, `core_enable_reg` to `short_flags` across the die); globally routed with no overflow, not routed in detail | highland_a-groute-1, a9736f2 |
+| Top's clock tree, `highland_a` | registers with the partitions' registers | taps at 449 to 484 ps, registers 525 ps, partition pins within 12 ps of target (SS, placement parasitics); 2,607 hold buffers (6,063 on the first tree) | highland_a-cts-2, a9736f2 |
 | Port registers against the mean clock arrival, `decoder_a` | within 5% of the period (the command's bar on this kit) | 55.8 ps (48 ps before the ECO's reroute) | decoder_a-eco-1, 78480e5 |
 | Register clock skew, `decoder_a` (own script) | at most 60 ps | 92.6 ps at SS | decoder_a-eco-1, 78480e5 |
 | Slew, `decoder_a` | at most 320 ps (kit) | 4 pins at up to 323 ps | decoder_a-eco-1, 78480e5 |
 | Static IR drop, partition share | at most 0.4% | 0.27% | decoder_a-final-2, bd376cb |
-| Static IR drop, top share | at most 1.6% | 1.28% VDD, 0.68% VSS at the floorplan; 1.35% and 1.11% at 3.5 W/mm2 | highland_a-place-2, d2187a8 |
+| Static IR drop, top share | at most 1.6% | 1.31% VDD, 0.55% VSS at the floorplan; 1.38% and 1.13% at 3.5 W/mm2 | highland_a-groute-1, a9736f2 |
 | DRC and LVS, `decoder_a` | clean | clean (DRC on 50 of 247 windows, as the command samples) | decoder_a-eco-1, 78480e5 |
 | Scan chains, `decoder_a` (own flush simulation) | every chain shifts | 4 chains of 2,362 flops shift | decoder_a-eco-1 netlist, 78480e5 |
 | SLVT share of cells | at most 32% | 0.3% (`decoder_a`), 2.0% (`highland_a` placed) | decoder_a-eco-1, highland_a-cts-1 |
-| Utilization, revision A | 51% partition, 50% top | 50.7% partition (routed, own script); top 46.7% at sizing | decoder_a-eco-1, highland_a-cts-1 |
-| Utilization, revision B | 55% partition, 54% top | 55% partition at sizing, routed clean; top 49.4% at sizing, not built | decoder_b-eco-1, highland_a-cts-1 |
-| B's pins against A's | exact on the kept edges | 160 of 160 partition pins exact (floorplan) | decoder_b floorplan, ed219a7 |
-| Channels between partitions | at most 10 um | 3.24 um | highland_a-cts-1, 04b616f |
+| Utilization, revision A | 51% partition, 50% top | 50.7% partition (routed, own script); top 40.4% at sizing, since the columns got the logic room that global routing needed | decoder_a-eco-1; highland_a-groute-1 |
+| Utilization, revision B | 55% partition, 54% top | 55% partition at sizing, routed clean; top 42.7% at sizing | decoder_b-eco-1; highland_a-groute-1 |
+| B's pins against A's | exact on the kept edges | 160 of 160 partition pins exact; top's 213 west, south and east pins exact at the floorplan (scratch run of the pin script), flags moved with the edge | decoder_b floorplan, ed219a7; highland_b floorplan, a9736f2 |
+| Channels between partitions | at most 10 um | 3.24 um | highland_a-groute-1, a9736f2 |
+| Global routing overflow, tops | none | `highland_a` 0; `highland_b` 8 (M6 over the partitions) | highland_a-groute-1, a9736f2 |
 | Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_a-final-2, bd376cb |
 | Mutants caught | every survivor explained | top bench 28 of 30; partition 29 of 30 | CI, 3c4f351; decoder_a-final-2 |
 | Coverage, `decoder_a` | as the command requires | lines 99.8%, branches 99.4% | decoder_a-final-2, bd376cb |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | `decoder_a`: 25 checks pass, port-register spread and 4 slew pins fail; `decoder_b`: slack, slew and port spread fail; the tops are not routed | decoder_a-eco-1, decoder_b-eco-1, 78480e5 |
+| Sign-off (`signoff run`, every level) | SIGNOFF PASS | `decoder_a`: 25 checks pass, port-register spread and 4 slew pins fail; `decoder_b`: slack, slew and port spread fail; the tops are not routed in detail, so they have no whole run | decoder_a-eco-1, decoder_b-eco-1, 78480e5 |
 
 ## Using the repository
 
