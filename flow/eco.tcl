@@ -6,39 +6,191 @@ set_flow_routing
 read_spef $build_dir/6_final.spef
 report_timing_summary eco_before
 
-# Note each cell's master and place, so that the nets of changed cells can be found afterwards
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# Snapshot each cell's master and place
+proc cell_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
 }
 
-# Repair slew and setup on the extracted parasitics, sizing first, with the fillers out of the way
-remove_fillers
-repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5 -max_passes 5 -sequence "sizeup,swap,vt_swap,buffer"
-detailed_placement
-check_legal_placement
+# Cells that are new, resized or moved since a snapshot
+proc changed_cells {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} { lappend changed $inst }
+  }
+  return $changed
+}
 
-# Count the nets of new, resized or moved cells
-set dirty {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] 1 }
+# Signal nets of a set of cells, as a dict of names
+proc signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+    }
+  }
+  return $nets
+}
+
+# Take the wires off a set of nets
+proc destroy_wires {nets} {
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
-puts "ECO: [dict size $dirty] nets touched"
 
-# Route every signal net again from fresh guides, since a detailed route of the touched nets alone stopped on a pin
-# of an untouched net that had lost its access point (DRT-1231)
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Note each cell's master and place before any edit
+set before [cell_snapshot]
+
+# Clock ECO
+set block [ord::get_db_block]
+set delay_buffer BUFx12f_ASAP7_75t_L
+set stage_ps 17.0
+set early_ps 20.0
+set launch_margin_ps 25.0
+set stage_limit 3
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
 }
+
+# The tree builder hangs dummy loads on clock nets, buffers whose outputs drive nothing
+proc is_dummy_load {inst} {
+  if {![is_buffer $inst]} { return 0 }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { return 0 }
+  }
+  return 1
+}
+
+proc drives_registers_only {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [is_dummy_load [$term getInst]]} continue
+    if {[[$term getMTerm] getName] ne "CLK"} { return 0 }
+  }
+  return 1
+}
+
+# A clock net whose loads are registers, dummy loads and leaf buffers, the point where a delay moves a whole group
+proc is_leaf_parent {net} {
+  set leaves 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getName] eq "CLK"} continue
+    set inst [$term getInst]
+    if {![is_buffer $inst]} { return 0 }
+    if {[is_dummy_load $inst]} continue
+    if {![drives_registers_only [[$inst findITerm Y] getNet]]} { return 0 }
+    incr leaves
+  }
+  return [expr {$leaves > 0}]
+}
+
+# Measure each register's late clock arrival at SS and the worst setup slack of the paths it launches
+set groups {}
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  lappend arrivals $arrival
+  set slack inf
+  foreach output [get_pins -quiet [$inst getName]/Q*] {
+    set value [get_property $output slack_max]
+    if {$value ne "" && $value ne "INF"} { set slack [expr {min($slack, $value)}] }
+  }
+
+  # Group the register with its leaf net's siblings where their parent net feeds leaves alone
+  set group [[$inst findITerm CLK] getNet]
+  set driver [$group getFirstOutput]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set driver [$driver getInst]
+    set parent [[$driver findITerm A] getNet]
+    if {$parent ne "NULL" && [is_leaf_parent $parent]} { set group $parent }
+  }
+  dict lappend groups [$group getName] [list $arrival $slack]
+}
+set register_count [llength $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / $register_count}]
+puts [format "Clock ECO: %d registers in %d groups, mean arrival %.1f ps at SS" $register_count [dict size $groups] $mean]
+
+# Choose the delay stages of each early group, held back where its launches lack setup slack
+set stages {}
+dict for {name entries} $groups {
+  set sum 0.0
+  set slack inf
+  foreach entry $entries {
+    lassign $entry arrival launch
+    set sum [expr {$sum + $arrival}]
+    set slack [expr {min($slack, $launch)}]
+  }
+  set group_mean [expr {$sum / [llength $entries]}]
+  if {$mean - $group_mean < $early_ps} continue
+  set wanted [expr {round(($mean - $group_mean) / $stage_ps)}]
+  set allowed [expr {$slack == inf ? $stage_limit : int(floor(($slack - $launch_margin_ps) / $stage_ps))}]
+  set count [expr {max(0, min($wanted, $allowed, $stage_limit))}]
+  if {!$count} continue
+  dict set stages $name $count
+  puts [format "  %s: %d registers at %.1f ps, launch slack %.1f ps, %d stages" $name [llength $entries] $group_mean \
+    $slack $count]
+}
+
+# Insert the stages at each group's driver, which leaves the group's own wire as it is
+set inserted 0
+dict for {name count} $stages {
+  set net [$block findNet $name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $delay_buffer -net $name -buffer_name clock_delay -net_name clock_delay_net \
+      -location [list [microns $x] [microns $y]]
+    incr inserted
+  }
+}
+puts "Clock ECO: $inserted buffers on [dict size $stages] groups"
+
+# Repair slew, setup and hold with the fillers out of the way
+remove_fillers
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 5 -max_passes 5 -sequence "sizeup,swap,vt_swap,buffer"
+repair_timing -hold -hold_margin 10
+
+# Legalize with the untouched cells locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_legal_placement
+
+# Count the changed cells and their nets
+set changed [changed_cells $before]
+set dirty [signal_nets $changed]
+puts "ECO: [llength $changed] cells changed, [dict size $dirty] nets touched"
+
+# Route every signal net again from fresh guides. An incremental route of the touched nets stopped on a pin of an
+# untouched net without an access point (DRT-1231), and with that net taken up too it left 1,556 violations.
+set signal_nets [lmap net [$block getNets] {
+  expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : [$net getName]}
+}]
+destroy_wires $signal_nets
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/7_eco_congestion.rpt
 detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 report_route_faults $build_dir/7_eco_drc.rpt

@@ -9,23 +9,23 @@ DRC count is the deck's markers that stock blocks do not also have. Area is
 the placed standard-cell area without fill and taps. A record of each run
 that decided something is in this folder.
 
-====================  =======  ==============  ========  =======  =====  ========  ======  ==========
-Run                   Commit   Stage reached   WNS (ps)  TNS      Hold   Overflow  DRC     Area (um2)
-====================  =======  ==============  ========  =======  =====  ========  ======  ==========
-decoder_a-place-1     81c317f  detailed place  +61.9     0        -      -         -       10,242
-highland_a-place-1    81c317f  floorplan       -         -        -      -         -       -
-decoder_a-route-1     ed219a7  global route    +20.2     0        +14.7  769       -       -
-decoder_a-final-1     ed219a7  sign-off        +2.9      0        +3.0   0         12,423  8,988
-decoder_a-final-2     bd376cb  sign-off        -2.3      -6.5     +8.8   0         0       9,022
-decoder_b-final-1     bd376cb  detailed route  +3.3      0        +5.9   0         -       -
-decoder_a-eco-1       78480e5  sign-off        +30.9     0        +2.7   0         0       9,023
-decoder_b-eco-1       78480e5  sign-off        -9.9      -10.8    -3.1   0         -       -
-highland_a-cts-1      04b616f  clock tree      -254.1    -50,818  +7.5   -         -       -
-highland_a-place-2    d2187a8  detailed place  -6.6      -13.7    -      -         -       -
-highland_a-cts-2      a9736f2  clock tree      -71.3     -525.5   +6.2   -         -       -
-highland_a-groute-1   a9736f2  global route    -         -        -      0         -       -
-highland_b-groute-1   a9736f2  global route    -         -        -      8         -       -
-====================  =======  ==============  ========  =======  =====  ========  ======  ==========
+====================  =======  ==============  ========  =======  ======  ========  ======  ==========
+Run                   Commit   Stage reached   WNS (ps)  TNS      Hold    Overflow  DRC     Area (um2)
+====================  =======  ==============  ========  =======  ======  ========  ======  ==========
+decoder_a-place-1     81c317f  detailed place  +61.9     0        -       -         -       10,242
+highland_a-place-1    81c317f  floorplan       -         -        -       -         -       -
+decoder_a-route-1     ed219a7  global route    +20.2     0        +14.7   769       -       -
+decoder_a-final-1     ed219a7  sign-off        +2.9      0        +3.0    0         12,423  8,988
+decoder_a-final-2     bd376cb  sign-off        -2.3      -6.5     +8.8    0         0       9,022
+decoder_b-final-1     bd376cb  detailed route  +3.3      0        +5.9    0         -       -
+decoder_a-eco-1       78480e5  sign-off        +30.9     0        +2.7    0         0       9,023
+decoder_b-eco-1       78480e5  sign-off        -9.9      -10.8    -3.1    0         -       -
+highland_a-cts-1      04b616f  clock tree      -254.1    -50,818  +7.5    -         -       -
+highland_a-place-2    d2187a8  detailed place  -6.6      -13.7    -       -         -       -
+highland_a-cts-2      a9736f2  clock tree      -71.3     -525.5   +6.2    -         -       -
+highland_a-groute-1   a9736f2  global route    -451.7    -6,060   -126.8  0         -       -
+highland_b-groute-1   a9736f2  global route    -         -        -       8         -       -
+====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
 
@@ -35,5 +35,7 @@ Records:
 * :doc:`decoder_a-eco-1`, which also covers decoder_b-eco-1
 * :doc:`highland_a-place-2`
 * :doc:`highland_a-cts-1`
+* :doc:`decoder_a-mutants-1`
+* :doc:`decoder-eco-2`, the reworked ECO stage's trials
 * :doc:`highland_a-cts-2`
 * :doc:`highland_a-groute-1`, which also covers highland_b-groute-1

@@ -53,6 +53,29 @@ script stops otherwise), and A's pins are copied shape by shape, the four
 leaves 8 overflows on M6 over the partitions at y = 100 um, x 260 to 340 um,
 which the stage refuses; it is not routed further.
 
+Timing after global routing
+---------------------------
+
+The stage's repair on global-route parasitics (51 minutes, most of it hold
+repair on 801 endpoints) left the top far from closed::
+
+    Timing global_route: setup WNS -451.7 ps, TNS -6060.2 ps, hold WNS -126.8 ps
+
+=====================================================  =========  ==========================================
+Path                                                   Slack      What the report shows
+=====================================================  =========  ==========================================
+``gen_lane[0].u_dec_credit_pipe.out_pulse`` to         -451.7 ps  982 ps of wire from an INVx3 to the pin,
+``u_decoder0/dec_credit``                                         unbuffered
+``gen_lane[1].reorder_data[42]`` to ``scan_out[16]``   -277.3 ps  a scan chain's end far from its port
+``u_framer.u_queue.read_pointer`` to ``slot_owner``    -173.9 ps  west column, long wires
+``core_enable_reg`` to ``short_flags``                 -161.8 ps  across the die (below)
+``u_ring_node`` to ``snapshot_values`` (hold)          -126.8 ps  ring clock's gated branch (below)
+=====================================================  =========  ==========================================
+
+The top was not routed in detail, since these misses call for placement and
+repair changes first, and the worst of them, an unbuffered 982 ps wire that
+repair at the clock stage did not see, has no diagnosis yet.
+
 Open
 ----
 

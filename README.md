@@ -25,7 +25,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Setup at SS, 1.0 GHz, `decoder_a` | slack at least 0 | +30.9 ps after the ECO stage (-2.3 ps before it) | decoder_a-eco-1, 78480e5 |
 | Hold at SS and FF, `decoder_a` | slack at least 0 | +2.7 ps | decoder_a-eco-1, 78480e5 |
 | Setup and hold, `decoder_b` | slack at least 0 | setup -9.9 ps, hold -3.1 ps (SS) | decoder_b-eco-1, 78480e5 |
-| Setup at SS, `highland_a` | slack at least 0 | -71.3 ps after the clock tree (flow's figure, `core_enable_reg` to `short_flags` across the die); globally routed with no overflow, not routed in detail | highland_a-groute-1, a9736f2 |
+| Setup at SS, `highland_a` | slack at least 0 | -71.3 ps after the clock tree and -451.7 ps after global routing (flow's figures; an unbuffered 982 ps wire into a partition pin, a scan end, cross-die paths); globally routed with no overflow, not routed in detail | highland_a-groute-1, a9736f2 |
 | Top's clock tree, `highland_a` | registers with the partitions' registers | taps at 449 to 484 ps, registers 525 ps, partition pins within 12 ps of target (SS, placement parasitics); 2,607 hold buffers (6,063 on the first tree) | highland_a-cts-2, a9736f2 |
 | Port registers against the mean clock arrival, `decoder_a` | within 5% of the period (the command's bar on this kit) | 55.8 ps (48 ps before the ECO's reroute) | decoder_a-eco-1, 78480e5 |
 | Register clock skew, `decoder_a` (own script) | at most 60 ps | 92.6 ps at SS | decoder_a-eco-1, 78480e5 |
@@ -41,7 +41,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Channels between partitions | at most 10 um | 3.24 um | highland_a-groute-1, a9736f2 |
 | Global routing overflow, tops | none | `highland_a` 0; `highland_b` 8 (M6 over the partitions) | highland_a-groute-1, a9736f2 |
 | Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_a-final-2, bd376cb |
-| Mutants caught | every survivor explained | top bench 28 of 30; partition 29 of 30 | CI, 3c4f351; decoder_a-final-2 |
+| Mutants caught | every survivor explained | top bench 28 of 30; partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out | CI, 3c4f351; decoder_a-mutants-1, 53f52e5 |
 | Coverage, `decoder_a` | as the command requires | lines 99.8%, branches 99.4% | decoder_a-final-2, bd376cb |
 | Sign-off (`signoff run`, every level) | SIGNOFF PASS | `decoder_a`: 25 checks pass, port-register spread and 4 slew pins fail; `decoder_b`: slack, slew and port spread fail; the tops are not routed in detail, so they have no whole run | decoder_a-eco-1, decoder_b-eco-1, 78480e5 |
 
