@@ -141,6 +141,13 @@ between the gated and the free branches of the tree.
 Top
 ---
 
+.. figure:: images/highland_a_groute.png
+
+   ``highland_a`` after global routing (run ``highland_a-groute-1``, commit
+   a9736f2): the frame slots in the west column, the four partitions, the
+   reorder buffers in the east column and the south strip, with the M7 to M9
+   grid over everything.
+
 Outline
 ~~~~~~~
 

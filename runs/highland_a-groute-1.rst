@@ -73,8 +73,10 @@ Path                                                   Slack      What the repor
 =====================================================  =========  ==========================================
 
 The top was not routed in detail, since these misses call for placement and
-repair changes first, and the worst of them, an unbuffered 982 ps wire that
-repair at the clock stage did not see, has no diagnosis yet.
+repair changes first. In the worst of them, the inverter after the credit
+pipe's last register stands at x = 412 um, under the third partition, and
+drives ``u_decoder0``'s pin at x = 124 um through 290 um of wire with no
+buffer; why repair left that net alone is not yet known.
 
 Open
 ----

@@ -27,11 +27,12 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=400)
+    parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened block in the layout")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     lefs = [platform / "asap7_tech_1x_201209.lef"] + sorted(
-        path for path in platform.glob("*.lef") if "tech" not in path.name)
+        path for path in platform.glob("*.lef") if "tech" not in path.name) + [Path(lef).resolve() for lef in args.lef]
 
     with tempfile.TemporaryDirectory() as folder:
         # write the DEF
