@@ -51,7 +51,9 @@ script stops otherwise), and A's pins are copied shape by shape, the four
 ``pma_flag`` pins moved down with the north edge. Its clock stage ends at
 +6.7 ps setup and +12.6 ps hold in the flow's report, and global routing
 leaves 8 overflows on M6 over the partitions at y = 100 um, x 260 to 340 um,
-which the stage refuses; it is not routed further.
+which the stage refuses; it is not routed further. Its drop at the
+floorplan (``make highland_b-ir``) is 1.31% on VDD and 0.55% on VSS, 1.38%
+and 0.98% at 3.5 W/mm2, against the top's 1.6%.
 
 Timing after global routing
 ---------------------------

@@ -31,7 +31,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Register clock skew, `decoder_a` (own script) | at most 60 ps | 92.6 ps at SS | decoder_a-eco-1, 78480e5 |
 | Slew, `decoder_a` | at most 320 ps (kit) | 4 pins at up to 323 ps | decoder_a-eco-1, 78480e5 |
 | Static IR drop, partition share | at most 0.4% | 0.27% | decoder_a-final-2, bd376cb |
-| Static IR drop, top share | at most 1.6% | 1.31% VDD, 0.55% VSS at the floorplan; 1.38% and 1.13% at 3.5 W/mm2 | highland_a-groute-1, a9736f2 |
+| Static IR drop, top share | at most 1.6% | A: 1.31% VDD, 0.55% VSS at the floorplan, 1.38% and 1.13% at 3.5 W/mm2; B: 1.31% and 0.55%, 1.38% and 0.98% | highland_a-groute-1, a9736f2 |
 | DRC and LVS, `decoder_a` | clean | clean (DRC on 50 of 247 windows, as the command samples) | decoder_a-eco-1, 78480e5 |
 | Scan chains, `decoder_a` (own flush simulation) | every chain shifts | 4 chains of 2,362 flops shift | decoder_a-eco-1 netlist, 78480e5 |
 | SLVT share of cells | at most 32% | 0.3% (`decoder_a`), 2.0% (`highland_a` placed) | decoder_a-eco-1, highland_a-cts-1 |
