@@ -429,9 +429,15 @@ and hold (+2.7 ps) at every corner in both modes in ``signoff run``, with
 routing, DRC, LVS and IR drop (0.27%) clean; four pins miss the kit's slew
 limit by 3 ps and the port registers spread 55.8 ps from the mean clock
 arrival against 50 ps. ``decoder_b`` misses setup by 9.9 ps and hold by
-3.1 ps after the same stage. The top places legally with -6.6 ps of setup
-slack (-13.7 ps in all) at the slow corner on an ideal clock, and its static
-drop at the floorplan is 1.28% on VDD and 0.68% on VSS, 1.35% and 1.11% at
-3.5 W/mm2, within its 1.6% share. Its first clock tree spread its
-registers over 280 ps and needed 6,063 hold buffers, so it is not routed
-yet (run ``highland_a-cts-1``).
+3.1 ps after the same stage. Those figures are from the stage before its
+clock ECO and larger repair margins were added (run ``decoder-eco-2``), which
+have no sign-off run yet. The top places legally with -6.6 ps of setup
+slack (-13.7 ps in all) at the slow corner on an ideal clock in its first
+sizing. On the current floorplan, with the columns' logic room, the top
+routes globally with no overflow (run ``highland_a-groute-1``), its drop at
+the floorplan is 1.31% on VDD and 0.55% on VSS, and its clock tree puts the
+registers at 525 ps with the partitions' pins within 12 ps of their targets
+(run ``highland_a-cts-2``). After global routing its setup slack is
+-451.7 ps and its hold slack -126.8 ps in the flow's report, so it is not
+routed in detail yet. Revision B's top is floorplanned, placed and clocked,
+and its global routing leaves 8 overflows.
