@@ -190,9 +190,9 @@ three channels (502.2 um), since the columns' rows hold the columns' logic::
 rounded up to 8.10 um (30 rows). The 0.54 um is the partitions' halo, whose
 rows are cut. The columns' registers are matched by name in
 ``flow/highland/setup.tcl`` (``column_registers``): the framer, the frame
-store, the slot readers and ``llr_ready`` in the west, the reorder buffers,
-the output logic, the ``dec_*`` port registers and the short-frame flags in
-the east.
+store, the slot readers, the short-frame flags and ``llr_ready`` in the west,
+the reorder buffers, the output logic (with its copy of the short-frame
+flags) and the ``dec_*`` port registers in the east.
 
 The width and the band are solved from both revisions' targets at once. With
 ``C`` the top's content (1.46 x cells + SRAMs), ``P`` the partitions' total

@@ -28,6 +28,7 @@ module top_output (
   logic        issue;
   logic [10:0] head;
   logic [15:0] status;
+  logic [15:0] short_copy;
 
   logic        stage1_valid;
   logic [1:0]  stage1_decoder;
@@ -56,13 +57,20 @@ module top_output (
     read_request[decoder] = issue;
   end
 
+  // Copy the short-frame flags beside the status. They are written at the framer, across the die, and a frame's
+  // flag is set well over a thousand cycles before its last word is read, so the cycle of delay is never seen. The
+  // copy needs no reset of its own, since the flags are cleared during reset.
+  always_ff @(posedge clk) begin
+    short_copy <= short_flags;
+  end
+
   // add the short flag and the decoder number to the status
   assign head = status_head[decoder];
 
   always_comb begin
     status = 16'd0;
     if (read_last) begin
-      status = {head[10], short_flags[frame_tag], decoder, 2'b00, head[9:0]};
+      status = {head[10], short_copy[frame_tag], decoder, 2'b00, head[9:0]};
     end
   end
 

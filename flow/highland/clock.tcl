@@ -60,7 +60,24 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+
+# Give the ring clock's free registers a buffer of their own beside its clock gate, so that the free branch and the
+# gated one can be padded to each other after the tree is built (the gated branch came out 205 ps later)
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_gates {}
+set ring_free {}
+foreach iterm [net_loads $ring_net] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend ring_gates $iterm
+  } else {
+    lappend ring_free $iterm
+  }
+}
+set ring_xs [lmap iterm $ring_free {microns [lindex [$iterm getAvgXY] 1]}]
+set ring_ys [lmap iterm $ring_free {microns [lindex [$iterm getAvgXY] 2]}]
+set ring_free_net [clock_buffer $ring_net $ring_free $trunk_buffer ring_clk_free \
+  [expr {[tcl::mathop::+ {*}$ring_xs] / [llength $ring_xs]}] [expr {[tcl::mathop::+ {*}$ring_ys] / [llength $ring_ys]}]]
+lappend tree_nets [$ring_free_net getName]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -90,6 +107,22 @@ set tap_means [lmap entry $tap_entries {uplevel #0 [lindex $entry 1]}]
 puts [format "Clock tree: %d pad buffers put the taps at %.1f to %.1f ps (target %.1f ps)" \
   [tcl::mathop::+ {*}[dict values $padded]] [tcl::mathfunc::min {*}$tap_means] [tcl::mathfunc::max {*}$tap_means] \
   $latest_tap]
+
+# Pad the ring clock's free branch and its gated branches to the latest of them
+estimate_parasitics -placement
+set ring_entries {}
+foreach iterm [concat [list [[$block findInst ring_clk_free] findITerm A]] $ring_gates] {
+  set inst [$iterm getInst]
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set measure [list mean_late_arrival [clock_sinks [[$inst findITerm $output] getNet]]]
+  lappend ring_entries [list $iterm $measure [uplevel #0 $measure] ring_pad_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _] \
+    {*}[lmap value [$inst getLocation] {microns $value}]]
+}
+set ring_target [tcl::mathfunc::max {*}[lmap entry $ring_entries {lindex $entry 2}]]
+set ring_entries [lmap entry $ring_entries {lreplace $entry 2 2 $ring_target}]
+pad_clock_arrivals $ring_entries $pad_buffer
+puts [format "Clock tree: ring clock branches at %s ps (target %.1f ps)" \
+  [join [lmap entry $ring_entries {format %.1f [uplevel #0 [lindex $entry 1]]}] ", "] $ring_target]
 
 # Feed each partition from the trunk through a line of buffers along the south strip
 set line_ends {}

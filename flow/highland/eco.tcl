@@ -2,6 +2,10 @@
 
 source flow/highland/boxes.tcl
 
+# Repeat long wires, since a wire into a partition pin or a port meets no slew limit at its far end and repair
+# left 290 um of wire on one INVx3
+repair_design -max_wire_length $max_wire_length
+
 # Move the buffers that repair put over the partitions into the rows beside them, then legalize
 set boxes [free_boxes]
 set indexes [lsearch -all $boxes *]

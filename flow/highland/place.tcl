@@ -2,6 +2,81 @@
 
 source flow/highland/boxes.tcl
 
+# Register and macro pins that drive an input pin through combinational cells, leaving out drivers of more than
+# limit loads (resets and enables)
+proc data_sources {iterm {limit 8}} {
+  set sources {}
+  set nets [list [$iterm getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || $net in $seen} continue
+    lappend seen $net
+    if {[llength [$net getITerms]] > $limit + 1} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        lappend sources $driver
+      } else {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { lappend nets [$input getNet] }
+        }
+      }
+    }
+  }
+  return $sources
+}
+
+# Register data and macro pins that an output pin drives through combinational cells
+proc data_sinks {iterm} {
+  set sinks {}
+  set nets [list [$iterm getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || $net in $seen} continue
+    lappend seen $net
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend sinks $load
+      } elseif {[[$inst getMaster] isSequential]} {
+        if {[[$load getMTerm] getName] eq "D"} { lappend sinks $load }
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Strip registers that pass a partition pin's signal on one to one, from the pin outwards, and the pins at the
+# chain's far end
+proc pipeline_stages {iterm column_patterns} {
+  set stages {}
+  set current $iterm
+  while 1 {
+    set next [expr {[$current isInputSignal] ? [data_sources $current] : [data_sinks $current]}]
+    if {[llength $next] != 1} break
+    set inst [[lindex $next 0] getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} break
+    set column 0
+    foreach pattern $column_patterns {
+      if {[string match $pattern [$inst getName]]} { set column 1 }
+    }
+    if {$column} break
+    set back [expr {[$current isInputSignal] ? [data_sinks [$inst findITerm QN]] : [data_sources [$inst findITerm D]]}]
+    if {[llength $back] != 1} break
+    lappend stages $inst
+    set current [expr {[$current isInputSignal] ? [$inst findITerm D] : [$inst findITerm QN]}]
+  }
+  return [list $stages $next]
+}
+
 # Take out the synthesized buffer trees, since they know no placement and the reset's tree came out as a chain of
 # buffers wandering across the die (-375 ps); repair after placement buffers the nets again by their loads' places
 set synthesis_buffers {}
@@ -61,6 +136,45 @@ dict for {area cells} $registers {
   puts "Placement: $moved of [llength $cells] registers moved into the $area rows"
   dict for {index insts} $area_members { dict lappend members $index {*}$insts }
 }
+
+# Space the stages of each stream and pulse pipeline evenly between the partition pin and the register or SRAM pin
+# at its other end, since a chain of registers pulls towards neither end and wirelength placement stacks its stages
+# at one point (lane 0's credit stages stood 290 um from their partition pin)
+set column_patterns [concat {*}[dict values $column_registers]]
+set spaced {}
+foreach partition [instances_of decoder] {
+  foreach iterm [$partition getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    lassign [pipeline_stages $iterm $column_patterns] stages ends
+    if {![llength $stages] || ![llength $ends]} continue
+    lassign [$iterm getAvgXY] found pin_x
+    set end_x [expr {[tcl::mathop::+ {*}[lmap end $ends {lindex [$end getAvgXY] 1}]] / double([llength $ends])}]
+    set count [llength $stages]
+    foreach inst $stages index [lsearch -all $stages *] {
+      set bbox [$inst getBBox]
+      set x [expr {round($pin_x + ($end_x - $pin_x) * ($index + 1) / ($count + 1.0))}]
+      set x [expr {min(max($x - [$bbox getDX] / 2, $west_edge), $east_edge - [$bbox getDX])}]
+      lassign [$inst getLocation] old_x y
+      $inst setLocation [expr {$old_x + $x - [$bbox xMin]}] $y
+      lappend spaced $inst
+    }
+  }
+}
+
+# Put each spaced register in the box that now holds it
+foreach inst $spaced {
+  lassign [$inst getLocation] x y
+  dict for {index insts} $members {
+    dict set members $index [lsearch -all -inline -exact -not $insts $inst]
+  }
+  set distances [lmap index [dict get $areas strip] {
+    lassign [lindex $boxes $index] x1 y1 x2 y2
+    expr {max($x1 - $x, 0, $x - $x2 + 1) + max($y1 - $y, 0, $y - $y2 + 1)}
+  }]
+  set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  dict lappend members [lindex [dict get $areas strip] $nearest] $inst
+}
+puts "Placement: [llength $spaced] pipeline registers spaced between their partition pins and far ends"
 
 # Place the logic between the registers by wirelength again, with the registers held
 set held [concat {*}[dict values $registers]]

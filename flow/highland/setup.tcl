@@ -31,8 +31,8 @@ set growth 0.46
 set core_margin 1.08
 set strip_fill 0.40
 set column_registers {
-  west {u_framer.* u_frame_store.* gen_lane*.u_reader.* llr_ready_reg}
-  east {gen_lane*.u_reorder.* u_output.* dec_* short_flags*}
+  west {u_framer.* u_frame_store.* gen_lane*.u_reader.* llr_ready_reg short_flags*}
+  east {gen_lane*.u_reorder.* u_output.* dec_*}
 }
 set channel_min 3.24
 set channel_max 10.0
@@ -84,6 +84,7 @@ set sram_clock_lead_ps 80
 set sram_tap_room_ps 30
 set line_step 60.0
 set line_room_ps 10
+set pad_first_gap_ps 12
 
 # Repair margins in ps, and the hold buffers allowed at the clock stage as a share of the cells, since the top's
 # first tree needed more than the default 20%
@@ -101,3 +102,4 @@ set scan_band 10.0
 set place_density 0.60
 set repair_fill 0.8
 set tap_distance 25
+set max_wire_length 120

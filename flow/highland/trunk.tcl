@@ -129,7 +129,8 @@ proc clock_line {net iterm master_name name x0 y step} {
 
 # Pad pins to their target arrivals: each entry {pin measure target name x y} gets buffers at x y between the pin and
 # its net until its measure (a script that returns ps) is within half a buffer's delay of the target. The first
-# round adds one buffer to each pin to learn its delay, and every round times the whole design once.
+# round adds one buffer to each pin that is more than pad_first_gap_ps early, to learn its delay, and every round
+# times the whole design once.
 proc pad_clock_arrivals {entries master_name} {
   set added [dict create]
   set steps [dict create]
@@ -145,7 +146,7 @@ proc pad_clock_arrivals {entries master_name} {
       if {[dict exists $steps $name]} {
         set count [expr {int(floor(($target - $arrival) / [dict get $steps $name] + 0.5))}]
       } else {
-        set count [expr {$arrival < $target ? 1 : 0}]
+        set count [expr {$arrival < $target - $::pad_first_gap_ps ? 1 : 0}]
       }
       if {$count <= 0} continue
       dict set before $name [list $arrival $count]
