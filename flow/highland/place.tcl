@@ -207,8 +207,12 @@ dict for {index cells} $members {
   lappend fences $fence
 }
 
-# Spread the cells within their boxes; a thin box can hold the overflow at a quarter, which legalizing then clears
-global_placement -skip_initial_place -density $place_density -overflow 0.25 -pad_left 1 -pad_right 1
+# Spread the cells within their boxes, inflating them where global routing runs short, since the counter logic
+# at the middle of the strip packed so tightly that its horizontal tracks ran out; a thin box can hold the
+# overflow at a quarter, which legalizing then clears
+set_flow_routing
+global_placement -skip_initial_place -routability_driven -density $place_density -overflow 0.25 \
+  -pad_left 1 -pad_right 1
 foreach fence $fences {
   release_fence $fence
 }

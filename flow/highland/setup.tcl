@@ -70,7 +70,9 @@ set sizing_density 3.5
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
-set layer_adjustment 0.25
+# Keep a smaller reserve of tracks for detailed routing than the partition, since the top's cells fill only about
+# 40% of its rows and its overflows came from single hot spots, not from overall demand
+set layer_adjustment 0.15
 
 # Clock tree: registers hang on taps of a grid, SRAMs are clocked this far ahead of the registers' mean arrival at
 # SS, and each partition's clock pin is fed by its own line of buffers, reaching the pin by the registers' arrival
