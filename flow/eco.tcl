@@ -38,6 +38,23 @@ proc signal_nets {insts} {
   return $nets
 }
 
+# Legalize with the cells that are unchanged since a snapshot locked, so that only new and resized cells move
+proc legalize_changed {snapshot} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $snapshot $name]} continue
+    if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal_placement
+}
+
 # Take the wires off a set of nets
 proc destroy_wires {nets} {
   set block [ord::get_db_block]
@@ -166,19 +183,7 @@ repair_timing -setup -setup_margin 5 -max_passes 5 -sequence "sizeup,swap,vt_swa
 repair_timing -hold -hold_margin 10
 
 # Legalize with the untouched cells locked, so that only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_legal_placement
+legalize_changed $before
 
 # Count the changed cells and their nets
 set changed [changed_cells $before]
@@ -192,6 +197,17 @@ set signal_nets [lmap net [$block getNets] {
 }]
 destroy_wires $signal_nets
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/7_eco_congestion.rpt
+
+# Repair slew and hold again on the new global routes, since the detailed routes follow them far more closely than
+# the old wires that the first repair was timed on (one register's net reached 338 ps after the reroute)
+estimate_parasitics -global_routing
+set rerouted [cell_snapshot]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5
+legalize_changed $rerouted
+global_route -end_incremental
+puts "ECO: [llength [changed_cells $rerouted]] cells changed on the new global routes"
 detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 report_route_faults $build_dir/7_eco_drc.rpt
 
