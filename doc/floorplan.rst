@@ -423,21 +423,23 @@ Status
 
 Both partitions run to GDS (``make decoder_a-gds``, ``make decoder_b-gds``):
 clock tree, global and detailed routing with no violation, fill, and the ECO
-stage, which repairs slew and setup on the extracted parasitics and routes
-every signal net again. After the ECO, ``decoder_a`` meets setup (+30.9 ps)
-and hold (+2.7 ps) at every corner in both modes in ``signoff run``, with
-routing, DRC, LVS and IR drop (0.27%) clean; four pins miss the kit's slew
-limit by 3 ps and the port registers spread 55.8 ps from the mean clock
-arrival against 50 ps. ``decoder_b`` misses setup by 9.9 ps and hold by
-3.1 ps after the same stage. Those figures are from the stage before its
-clock ECO and larger repair margins were added (run ``decoder-eco-2``), which
-have no sign-off run yet. The top places legally with -6.6 ps of setup
-slack (-13.7 ps in all) at the slow corner on an ideal clock in its first
-sizing. On the current floorplan, with the columns' logic room, the top
-routes globally with no overflow (run ``highland_a-groute-1``), its drop at
-the floorplan is 1.31% on VDD and 0.55% on VSS, and its clock tree puts the
-registers at 525 ps with the partitions' pins within 12 ps of their targets
-(run ``highland_a-cts-2``). After global routing its setup slack is
--451.7 ps and its hold slack -126.8 ps in the flow's report, so it is not
-routed in detail yet. Revision B's top is floorplanned, placed and clocked,
-and its global routing leaves 8 overflows.
+stage. The ECO stage repairs slew, setup and hold on the extracted
+parasitics, routes every signal net again from fresh global routes, repairs
+slew and hold once more on those global routes, and then routes in detail.
+With that second repair ``decoder_a`` passes setup, hold and slew at every
+corner in both modes in ``signoff run``, and ``decoder_b`` passes setup and
+hold, with one scan enable net over the slew limit at TT and FF (run
+``decoder-eco-3``).
+
+The top places, clocks and routes in both revisions (run
+``highland_a-route-1``): no overflow in global routing, no violation after
+detailed routing, a drop at the floorplan of 1.31% on VDD and 0.63% on VSS
+(1.38% and 1.14% at 3.5 W/mm2) against 1.6%. Setup is missed by 78.7 ps in
+revision A and 235.9 ps in revision B before the top's ECO stage, in both
+on the core reset's register, whose tap is clocked late once the wires are
+routed.
+
+.. figure:: images/highland_a_route.png
+
+   ``highland_a`` after detailed routing and fill (run ``highland_a-route-1``,
+   commit 0b1a282).
