@@ -434,10 +434,12 @@ hold, with one scan enable net over the slew limit at TT and FF (run
 The top places, clocks and routes in both revisions (run
 ``highland_a-route-1``): no overflow in global routing, no violation after
 detailed routing, a drop at the floorplan of 1.31% on VDD and 0.63% on VSS
-(1.38% and 1.14% at 3.5 W/mm2) against 1.6%. Setup is missed by 78.7 ps in
-revision A and 235.9 ps in revision B before the top's ECO stage, in both
-on the core reset's register, whose tap is clocked late once the wires are
-routed.
+(1.38% and 1.14% at 3.5 W/mm2) against 1.6%. On the final stage's
+databases setup is missed by 78.7 ps in revision A and 235.9 ps in revision
+B, in both on the core reset's register, whose tap is clocked late once the
+wires are routed, and the strip's top VSS rail, which the M5 straps do not
+reach, drops 6.8%. The ECO stage stops on the top (GRT-0232 after its second
+repair), so the tops have no ECO-stage database or GDS yet.
 
 .. figure:: images/highland_a_route.png
 

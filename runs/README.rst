@@ -25,6 +25,10 @@ highland_a-place-2    d2187a8  detailed place  -6.6      -13.7    -       -     
 highland_a-cts-2      a9736f2  clock tree      -71.3     -525.5   +6.2    -         -       -
 highland_a-groute-1   a9736f2  global route    -451.7    -6,060   -126.8  0         -       -
 highland_b-groute-1   a9736f2  global route    -         -        -       8         -       -
+decoder_a-eco-3       910b4e8  sign-off        +13.4     0        +2.3    0         0       9,236
+decoder_b-eco-3       910b4e8  sign-off part   +9.1      0        +1.0    0         -       9,295
+highland_a-route-1    0b1a282  final stage     -78.7     -209.8   -4.9    0         -       2,698
+highland_b-route-1    0b1a282  final stage     -235.9    -10,560  -16.0   0         -       2,748
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -39,3 +43,5 @@ Records:
 * :doc:`decoder-eco-2`, the reworked ECO stage's trials
 * :doc:`highland_a-cts-2`
 * :doc:`highland_a-groute-1`, which also covers highland_b-groute-1
+* :doc:`decoder-eco-3`, which covers decoder_a-eco-3 and decoder_b-eco-3
+* :doc:`highland_a-route-1`, which also covers highland_b-route-1

@@ -72,3 +72,68 @@ partitions on M7 in the crowded strip (``clk_tree_1_0_1_repeater_2_net``:
 of its 219 failing endpoints are reset paths. The reset register stands alone
 for the whole die; a reset register per area, and distribution nets routed
 above the strip, are the next changes.
+
+The ECO stage on the top
+------------------------
+
+Revision A's ECO stage ran its clock ECO (44 buffers on 31 groups), its
+first repair (337 cells changed) and the complete global route, and stopped
+after its second repair, in the incremental global route::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Its congestion report has 27 overflows at x = 243 to 250 um, y = 0 to
+10 um, beside ``u_decoder1``'s pins, where the lane 1 buses leave the
+partition. Revision B's ECO stage was stopped after an hour in its first hold
+repair, since it could not end within the session. Neither top has an
+ECO-stage database, GDS or views, so ``make signoff`` does not reach them.
+
+Sign-off on the final stage's databases
+---------------------------------------
+
+``signoff run`` on each top's final-stage database (a scratch configuration
+whose ``odb`` is ``6_final.odb``, with a GDS streamed from ``6_final.def`` by
+the Makefile's own recipe), every check but bench, mutants, coverage and the
+lock, which CI covers on RTL:
+
+================================  =====================  =====================
+Check                             highland_a             highland_b
+================================  =====================  =====================
+equiv, rtl, structure,            pass                   pass
+crossings, placement, macros,
+grid, routing, power, corners,
+parasitics, constrained, sdc,
+exceptions
+lvs                               pass                   pass
+gatesim (24 items)                pass                   not run
+clocks                            pass                   port registers 59.8 ps
+                                                         from the mean (50 ps)
+slack                             setup -78.7 ps,        setup -235.9 ps (118
+                                  hold -4.9 ps (FF)      endpoints), hold
+                                                         -16.0 ps (FF)
+electrical                        438 slew pins, up to   426 slew pins, up to
+                                  499 ps                 613 ps
+ir                                VSS 6.84%              VSS 6.64%
+levels                            pass                   decoder_b has no whole
+                                                         run of its own
+================================  =====================  =====================
+
+Every VSS point over 1.6% lies on one rail, the strip's top VSS rail at
+y = 8.64 um, from x = 75 to 536 um under the partitions: the grid's M5
+straps stop short of it. The floorplan's own analysis, which draws the top's
+logic through the tap cells, read 0.63% and did not see it. VDD passes.
+
+The project's scripts on the same databases: flat timing of revision A
+-78.7 ps setup and -34.1 ps hold (func, SS), -17.8 ps hold (func, FF),
+-19.4 and -10.2 ps hold in shift; revision B -235.9 ps setup and -16.5 ps
+hold (func, SS). The clock-tree script puts the top's registers at 634.4 ps
+on average (598.9 to 682.5 ps) and the partitions' registers 25.9 to 98.3 ps
+earlier: on routed wires the register tree is about 100 ps later than the
+clock stage's estimate on M5, and the partition lines gained less. Revision
+B's pins equal A's on the three kept edges; SLVT 1.4% and 1.6%;
+utilization 42.5% and 45.3%.
+
+Next changes, from these figures: strap the strip's top rail, time the
+register tree and the lines on global-route parasitics before the lines are
+padded, give the core reset one register per area, and find why the
+incremental global route after the ECO's second repair overflows at the top.

@@ -19,31 +19,39 @@ involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 | bench workload on RTL, 3c4f351 |
-| Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | bench workload on RTL, 3c4f351 |
+| Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 | decoder-eco-3 (whole sign-off of `decoder_a`), 910b4e8 |
+| Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | decoder-eco-3, 910b4e8 |
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
-| Setup at SS, 1.0 GHz, `decoder_a` | slack at least 0 | +30.9 ps after the ECO stage (-2.3 ps before it) | decoder_a-eco-1, 78480e5 |
-| Hold at SS and FF, `decoder_a` | slack at least 0 | +2.7 ps | decoder_a-eco-1, 78480e5 |
-| Setup and hold, `decoder_b` | slack at least 0 | setup -9.9 ps, hold -3.1 ps (SS) | decoder_b-eco-1, 78480e5 |
-| Setup at SS, `highland_a` | slack at least 0 | -71.3 ps after the clock tree and -451.7 ps after global routing (flow's figures; an unbuffered 982 ps wire into a partition pin, a scan end, cross-die paths); globally routed with no overflow, not routed in detail | highland_a-groute-1, a9736f2 |
-| Top's clock tree, `highland_a` | registers with the partitions' registers | taps at 449 to 484 ps, registers 525 ps, partition pins within 12 ps of target (SS, placement parasitics); 2,607 hold buffers (6,063 on the first tree) | highland_a-cts-2, a9736f2 |
-| Port registers against the mean clock arrival, `decoder_a` | within 5% of the period (the command's bar on this kit) | 55.8 ps (48 ps before the ECO's reroute) | decoder_a-eco-1, 78480e5 |
-| Register clock skew, `decoder_a` (own script) | at most 60 ps | 92.6 ps at SS | decoder_a-eco-1, 78480e5 |
-| Slew, `decoder_a` | at most 320 ps (kit) | 4 pins at up to 323 ps | decoder_a-eco-1, 78480e5 |
-| Static IR drop, partition share | at most 0.4% | 0.27% | decoder_a-final-2, bd376cb |
-| Static IR drop, top share | at most 1.6% | A: 1.31% VDD, 0.55% VSS at the floorplan, 1.38% and 1.13% at 3.5 W/mm2; B: 1.31% and 0.55%, 1.38% and 0.98% | highland_a-groute-1, a9736f2 |
-| DRC and LVS, `decoder_a` | clean | clean (DRC on 50 of 247 windows, as the command samples) | decoder_a-eco-1, 78480e5 |
-| Scan chains, `decoder_a` (own flush simulation) | every chain shifts | 4 chains of 2,362 flops shift | decoder_a-eco-1 netlist, 78480e5 |
-| SLVT share of cells | at most 32% | 0.3% (`decoder_a`), 2.0% (`highland_a` placed) | decoder_a-eco-1, highland_a-cts-1 |
-| Utilization, revision A | 51% partition, 50% top | 50.7% partition (routed, own script); top 40.4% at sizing, since the columns got the logic room that global routing needed | decoder_a-eco-1; highland_a-groute-1 |
-| Utilization, revision B | 55% partition, 54% top | 55% partition at sizing, routed clean; top 42.7% at sizing | decoder_b-eco-1; highland_a-groute-1 |
-| B's pins against A's | exact on the kept edges | 160 of 160 partition pins exact; top's 213 west, south and east pins exact at the floorplan (scratch run of the pin script), flags moved with the edge | decoder_b floorplan, ed219a7; highland_b floorplan, a9736f2 |
-| Channels between partitions | at most 10 um | 3.24 um | highland_a-groute-1, a9736f2 |
-| Global routing overflow, tops | none | `highland_a` 0; `highland_b` 8 (M6 over the partitions) | highland_a-groute-1, a9736f2 |
-| Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_a-final-2, bd376cb |
-| Mutants caught | every survivor explained | top bench 28 of 30; partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out | CI, 3c4f351; decoder_a-mutants-1, 53f52e5 |
-| Coverage, `decoder_a` | as the command requires | lines 99.8%, branches 99.4% | decoder_a-final-2, bd376cb |
-| Sign-off (`signoff run`, every level) | SIGNOFF PASS | `decoder_a`: 25 checks pass, port-register spread and 4 slew pins fail; `decoder_b`: slack, slew and port spread fail; the tops are not routed in detail, so they have no whole run | decoder_a-eco-1, decoder_b-eco-1, 78480e5 |
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows, as the command samples) | decoder-eco-3, 910b4e8 |
+| Setup and hold at SS and FF, `decoder_a` | slack at least 0 | setup +13.4 ps, hold +2.3 ps | decoder-eco-3, 910b4e8 |
+| Setup and hold, `decoder_b` | slack at least 0 | setup +9.1 ps, hold +1.0 ps | decoder-eco-3, 910b4e8 |
+| Slew, partitions | at most 320 ps (kit) | `decoder_a` passes; `decoder_b` one scan enable net at up to 325 ps (TT) and 340 ps (FF) | decoder-eco-3, 910b4e8 |
+| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 38.6 ps (SS), 31.0 ps (FF); `decoder_b` 82.1 ps (SS) | decoder-eco-3, 910b4e8 |
+| Port registers against the mean clock arrival, partitions | within 5% of the period (the command's bar on this kit) | both pass | decoder-eco-3, 910b4e8 |
+| Setup at SS, tops | slack at least 0 | `highland_a` -78.7 ps, `highland_b` -235.9 ps, both on the core reset's register, clocked late once routed (final stage's database; the ECO stage stops on the top) | highland_a-route-1, 0b1a282 |
+| Hold at SS and FF, tops | slack at least 0 | `highland_a` -4.9 ps, `highland_b` -16.0 ps (FF) | highland_a-route-1, 0b1a282 |
+| Slew, tops | at most 320 ps (kit) | `highland_a` 438 pins, up to 499 ps; `highland_b` 426 pins, up to 613 ps | highland_a-route-1, 0b1a282 |
+| Top's clock tree against the partitions (own script, routed) | registers with the partitions' registers, within 30 ps | top's registers at 634.4 ps (skew 83.7 ps); the partitions' registers 25.9 to 98.3 ps earlier | highland_a-route-1, 0b1a282 |
+| Flat timing across the hierarchy, revision A (own script) | slack at least 0 | setup -78.7 ps; hold -34.1 ps (SS), -17.8 ps (FF), -19.4 ps in shift | highland_a-route-1, 0b1a282 |
+| Static IR drop, partition share | at most 0.4% | 0.27% | decoder-eco-3, 910b4e8 |
+| Static IR drop, top share | at most 1.6% | at the floorplan 1.31% VDD and 0.63% VSS (A), 1.32% and 0.63% (B); routed, in `signoff run`: VSS 6.84% (A) and 6.64% (B) on the strip's top rail, which the grid does not strap | highland_a-route-1, 0b1a282 |
+| DRC and LVS | clean | `decoder_a` clean; tops: see `signoff/pending` | decoder-eco-3, 910b4e8 |
+| Scan chains (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops shift | decoder-eco-3 netlist, 910b4e8 |
+| SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 1.4% (`highland_a`), 1.6% (`highland_b`) | decoder-eco-3; highland_a-route-1 |
+| Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 42.5% routed, since the columns got the logic room that global routing needed | decoder-eco-3; highland_a-route-1 |
+| Utilization, revision B (own script) | 55% partition, 54% top | 56.1% partition; top 45.3% routed | decoder-eco-3; highland_a-route-1 |
+| B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 213 west, south and east pins exact; the four flags on B's north edge | decoder-eco-3; highland_a-route-1 |
+| Channels between partitions | at most 10 um | 3.24 um | highland_a-route-1, 0b1a282 |
+| Global routing overflow, tops | none | 0 in both revisions | highland_a-route-1, 0b1a282 |
+| Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder-eco-3, 910b4e8 |
+| Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out; top bench 28 of 30 | decoder-eco-3; decoder_a-mutants-1, 53f52e5; CI, 3c4f351 |
+| Coverage, `decoder_a` | as the command requires | lines 99.8%, branches 99.4% | decoder-eco-3, 910b4e8 |
+
+The tops' figures come from `signoff run` and the project's scripts on the
+final stage's databases, in a scratch configuration, because the ECO stage
+stops on the top: after its second repair, the incremental global route
+leaves 27 overflows beside the second partition's pins (GRT-0232). `make signoff` reads the ECO stage's
+databases, so it does not yet reach the tops.
 
 ## Using the repository
 
