@@ -105,6 +105,7 @@ grid, routing, power, corners,
 parasitics, constrained, sdc,
 exceptions
 lvs                               pass                   pass
+drc (232 of 1,160 windows)        pass                   not finished
 gatesim (24 items)                pass                   not run
 clocks                            pass                   port registers 59.8 ps
                                                          from the mean (50 ps)
@@ -130,7 +131,8 @@ hold (func, SS). The clock-tree script puts the top's registers at 634.4 ps
 on average (598.9 to 682.5 ps) and the partitions' registers 25.9 to 98.3 ps
 earlier: on routed wires the register tree is about 100 ps later than the
 clock stage's estimate on M5, and the partition lines gained less. Revision
-B's pins equal A's on the three kept edges; SLVT 1.4% and 1.6%;
+B's pins equal A's on the three kept edges; revision A's 20 scan chains
+(40,788 flops with the partitions) shift; SLVT 1.4% and 1.6%;
 utilization 42.5% and 45.3%.
 
 Next changes, from these figures: strap the strip's top rail, time the
