@@ -105,7 +105,7 @@ grid, routing, power, corners,
 parasitics, constrained, sdc,
 exceptions
 lvs                               pass                   pass
-drc (232 of 1,160 windows)        pass                   not finished
+drc (sampled windows)             pass (232 of 1,160)    pass (209 of 1,044)
 gatesim (24 items)                pass                   not run
 clocks                            pass                   port registers 59.8 ps
                                                          from the mean (50 ps)

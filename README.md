@@ -35,7 +35,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Flat timing across the hierarchy, revision A (own script) | slack at least 0 | setup -78.7 ps; hold -34.1 ps (SS), -17.8 ps (FF), -19.4 ps in shift | highland_a-route-1, 0b1a282 |
 | Static IR drop, partition share | at most 0.4% | 0.27% | decoder-eco-3, 910b4e8 |
 | Static IR drop, top share | at most 1.6% | at the floorplan 1.31% VDD and 0.63% VSS (A), 1.32% and 0.63% (B); routed, in `signoff run`: VSS 6.84% (A) and 6.64% (B) on the strip's top rail, which the grid does not strap | highland_a-route-1, 0b1a282 |
-| DRC and LVS | clean | `decoder_a` clean; tops' final-stage GDS: LVS passes in both revisions, DRC clean in `highland_a` on the 232 of 1,160 windows that the command samples, `highland_b` not finished | decoder-eco-3, 910b4e8; highland_a-route-1, 0b1a282 |
+| DRC and LVS | clean | `decoder_a` clean; tops' final-stage GDS: LVS passes in both revisions, DRC clean on the windows that the command samples (232 of 1,160 in `highland_a`, 209 of 1,044 in `highland_b`) | decoder-eco-3, 910b4e8; highland_a-route-1, 0b1a282 |
 | Scan chains (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops shift; `highland_a` 20 chains, 40,788 flops with the partitions, shift on the final stage's netlists | decoder-eco-3, 910b4e8; highland_a-route-1, 0b1a282 |
 | SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 1.4% (`highland_a`), 1.6% (`highland_b`) | decoder-eco-3; highland_a-route-1 |
 | Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 42.5% routed, since the columns got the logic room that global routing needed | decoder-eco-3; highland_a-route-1 |
