@@ -76,3 +76,14 @@ The tops of this session (``highland_a-route-1``) were placed and clocked
 against the views of the complete-reroute version; the mean clock arrival
 moved by 0.9 ps and 0.0 ps between the two, and the tops' ECO stages run with
 the second version.
+
+Whole runs
+----------
+
+``signoff run signoff/decoder_a.toml`` on the second version gives SIGNOFF
+PASS with 28 checks (DRC on 50 of 247 windows, coverage 99.8% of lines and
+99.4% of branches, mutants 29 of 30 with the known survivor), and
+``signoff run signoff/decoder_b.toml`` gives SIGNOFF OPEN with 27 checks
+passing and the scan enable net's slew and the record row open. The flush
+simulation shifts ``decoder_a``'s four chains of 2,362 flops on its ECO
+netlist.

@@ -23,6 +23,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | decoder-eco-3, 910b4e8 |
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
 | Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows, as the command samples) | decoder-eco-3, 910b4e8 |
+| Sign-off, `decoder_b` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slew (one scan enable net) and its record row are listed | decoder-eco-3, 910b4e8 |
 | Setup and hold at SS and FF, `decoder_a` | slack at least 0 | setup +13.4 ps, hold +2.3 ps | decoder-eco-3, 910b4e8 |
 | Setup and hold, `decoder_b` | slack at least 0 | setup +9.1 ps, hold +1.0 ps | decoder-eco-3, 910b4e8 |
 | Slew, partitions | at most 320 ps (kit) | `decoder_a` passes; `decoder_b` one scan enable net at up to 325 ps (TT) and 340 ps (FF) | decoder-eco-3, 910b4e8 |
