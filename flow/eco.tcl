@@ -69,6 +69,11 @@ proc destroy_wires {nets} {
 # Note each cell's master and place before any edit
 set before [cell_snapshot]
 
+# Balance a level's own clock structure on the extracted layout
+if {[file exists flow/$block_name/clock_balance.tcl]} {
+  source flow/$block_name/clock_balance.tcl
+}
+
 # Clock ECO
 set block [ord::get_db_block]
 set delay_buffer BUFx12f_ASAP7_75t_L
@@ -199,14 +204,18 @@ destroy_wires $signal_nets
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/7_eco_congestion.rpt
 
 # Repair slew and hold again on the new global routes, since the detailed routes follow them far more closely than
-# the old wires that the first repair was timed on (one register's net reached 338 ps after the reroute)
+# the old wires that the first repair was timed on (one register's net reached 338 ps after the reroute). The slew
+# margin is 20% because extraction read a scan enable net 20% slower at FF than the routed estimate that passed it.
 estimate_parasitics -global_routing
 set rerouted [cell_snapshot]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 5
 legalize_changed $rerouted
-global_route -end_incremental
+
+# Leave the last overflows to the detailed router, which routes the whole design again below; on the top the
+# hold buffers beside one partition's pins left 27 of them (GRT-0232)
+global_route -end_incremental -allow_congestion
 puts "ECO: [llength [changed_cells $rerouted]] cells changed on the new global routes"
 detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 report_route_faults $build_dir/7_eco_drc.rpt

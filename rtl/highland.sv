@@ -37,7 +37,10 @@ module highland (
   localparam logic [7:0] DEC_STAGES = {2'd1, 2'd2, 2'd2, 2'd3};
   localparam logic [7:0] STAT_STAGES = {2'd2, 2'd1, 2'd1, 2'd2};
 
-  logic        core_reset;
+  logic        core_reset_centre;
+  logic        core_reset_west;
+  logic        core_reset_east;
+  logic [3:0]  core_reset_lane;
   logic        core_port_reset;
   logic        core_running;
   logic [3:0]  decoder_rst_n;
@@ -109,7 +112,10 @@ module highland (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .core_port_reset (core_port_reset),
-    .core_reset    (core_reset),
+    .core_reset_centre (core_reset_centre),
+    .core_reset_west   (core_reset_west),
+    .core_reset_east   (core_reset_east),
+    .core_reset_lane   (core_reset_lane),
     .core_running  (core_running),
     .decoder_rst_n (decoder_rst_n),
     .ring_reset    (ring_reset)
@@ -136,7 +142,7 @@ module highland (
     .control_enable     (control_enable),
     .control_saturation (control_saturation),
     .clk                (clk),
-    .core_reset         (core_reset),
+    .core_reset         (core_reset_centre),
     .enable             (core_enable),
     .saturation         (core_saturation)
   );
@@ -149,13 +155,13 @@ module highland (
     .pending        (snapshot_pending),
     .values         (snapshot_values),
     .clk            (clk),
-    .core_reset     (core_reset),
+    .core_reset     (core_reset_centre),
     .counts         (counts)
   );
 
   top_counters u_counters (
     .clk         (clk),
-    .reset       (core_reset),
+    .reset       (core_reset_centre),
     .done        (stat_done),
     .fail        (stat_fail),
     .short_event (short_event),
@@ -164,7 +170,7 @@ module highland (
 
   top_pma_flags u_pma_flags (
     .clk      (clk),
-    .reset    (core_reset),
+    .reset    (core_reset_centre),
     .done     (stat_done),
     .fail     (stat_fail),
     .pma_flag (pma_flag)
@@ -173,7 +179,7 @@ module highland (
   // take frames into the store
   top_framer u_framer (
     .clk             (clk),
-    .reset           (core_reset),
+    .reset           (core_reset_west),
     .running         (core_running),
     .enable          (core_enable),
     .saturation      (core_saturation),
@@ -199,7 +205,7 @@ module highland (
 
   top_frame_store u_frame_store (
     .clk             (clk),
-    .reset           (core_reset),
+    .reset           (core_reset_west),
     .write_valid     (write_valid),
     .write_slot      (write_slot),
     .write_address   (write_address),
@@ -239,7 +245,7 @@ module highland (
       .DECODER (d)
     ) u_reader (
       .clk             (clk),
-      .reset           (core_reset),
+      .reset           (core_reset_west),
       .slot_busy       (slot_busy),
       .slot_owner      (slot_owner),
       .slot_closed     (slot_closed),
@@ -261,7 +267,7 @@ module highland (
       .STAGES (int'(LLR_STAGES[2*d +: 2]))
     ) u_llr_pipe (
       .clk       (clk),
-      .reset     (core_reset),
+      .reset     (core_reset_lane[d]),
       .in_valid  (reader_valid),
       .in_data   ({reader_sat, reader_data}),
       .out_valid (decoder_llr_valid[d]),
@@ -273,7 +279,7 @@ module highland (
       .STAGES (int'(LLR_STAGES[2*d +: 2]))
     ) u_llr_credit_pipe (
       .clk       (clk),
-      .reset     (core_reset),
+      .reset     (core_reset_lane[d]),
       .in_pulse  (decoder_llr_credit[d]),
       .out_pulse (reader_credit)
     );
@@ -283,7 +289,7 @@ module highland (
       .STAGES (int'(DEC_STAGES[2*d +: 2]))
     ) u_dec_pipe (
       .clk       (clk),
-      .reset     (core_reset),
+      .reset     (core_reset_lane[d]),
       .in_valid  (decoder_dec_valid[d]),
       .in_data   ({decoder_dec_status[d], decoder_dec_last[d], decoder_dec_data[d]}),
       .out_valid (reorder_valid),
@@ -295,7 +301,7 @@ module highland (
       .STAGES (int'(DEC_STAGES[2*d +: 2]))
     ) u_dec_credit_pipe (
       .clk       (clk),
-      .reset     (core_reset),
+      .reset     (core_reset_lane[d]),
       .in_pulse  (reorder_credit),
       .out_pulse (decoder_dec_credit[d])
     );
@@ -305,14 +311,14 @@ module highland (
       .STAGES (int'(STAT_STAGES[2*d +: 2]))
     ) u_stat_pipe (
       .clk       (clk),
-      .reset     (core_reset),
+      .reset     (core_reset_lane[d]),
       .in_pulse  ({decoder_stat_fail[d], decoder_stat_done[d]}),
       .out_pulse ({stat_fail[d], stat_done[d]})
     );
 
     top_reorder u_reorder (
       .clk          (clk),
-      .reset        (core_reset),
+      .reset        (core_reset_east),
       .write_valid  (reorder_valid),
       .write_data   (reorder_data),
       .write_last   (reorder_last),
@@ -408,7 +414,7 @@ module highland (
   // send the frames out in order
   top_output u_output (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset_east),
     .port_reset   (core_port_reset),
     .has_word     (has_word),
     .status_head  (status_head),

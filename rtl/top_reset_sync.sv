@@ -6,7 +6,10 @@ module top_reset_sync (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
   output logic       core_port_reset,
-  output logic       core_reset,
+  output logic       core_reset_centre,
+  output logic       core_reset_west,
+  output logic       core_reset_east,
+  output logic [3:0] core_reset_lane,
   output logic       core_running,
   output logic [3:0] decoder_rst_n,
   output logic       ring_reset
@@ -36,8 +39,32 @@ module top_reset_sync (
   // is in reset.
   assign core_port_reset = ~core_rst_n_sync;
 
+  // Register the core reset once for each area that it serves, so that no copy's net runs the length of the die.
+  // The copies are equal, and keep stops synthesis from merging them.
+  (* keep *)
   always_ff @(posedge clk) begin
-    core_reset <= ~core_rst_n_sync;
+    core_reset_centre <= ~core_rst_n_sync;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset_west <= ~core_rst_n_sync;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset_east <= ~core_rst_n_sync;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
+    logic reset;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset <= ~core_rst_n_sync;
+    end
+
+    assign core_reset_lane[lane] = reset;
   end
 
   // delay the partition reset by two stages

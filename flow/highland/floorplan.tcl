@@ -270,8 +270,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the partitions' M5 supply pins from the M6 straps
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells decoder -halo [lrepeat 4 $partition_halo]
+# Reach the partitions' M5 supply pins from the M6 straps. The grid's halo is half the rows' halo below and above
+# the partitions, so that the M5 straps run past the strip's top rail and the north band's bottom rail and drop vias
+# onto them; with the full halo they ended on those rails and left them fed only from the channels (6.8% drop).
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells decoder \
+  -halo [list $partition_halo [expr {$partition_halo / 2}] $partition_halo [expr {$partition_halo / 2}]]
 add_pdn_connect -grid partition -layers {M5 M6}
 
 # Reach the SRAMs' M4 supply bars from the M5 straps

@@ -31,8 +31,8 @@ set growth 0.46
 set core_margin 1.08
 set strip_fill 0.40
 set column_registers {
-  west {u_framer.* u_frame_store.* gen_lane*.u_reader.* llr_ready_reg short_flags*}
-  east {gen_lane*.u_reorder.* u_output.* dec_*}
+  west {u_framer.* u_frame_store.* gen_lane*.u_reader.* llr_ready_reg short_flags* core_reset_west_reg}
+  east {gen_lane*.u_reorder.* u_output.* dec_* core_reset_east_reg}
 }
 set channel_min 3.24
 set channel_max 10.0
@@ -86,7 +86,7 @@ set sram_clock_lead_ps 80
 set sram_tap_room_ps 30
 set line_step 60.0
 set line_room_ps 10
-set pad_first_gap_ps 12
+set pad_first_gap_ps 20
 
 # Repair margins in ps, and the hold buffers allowed at the clock stage as a share of the cells, since the top's
 # first tree needed more than the default 20%

@@ -169,3 +169,75 @@ proc pad_clock_arrivals {entries master_name} {
   }
   return $added
 }
+
+# Pad buffers already inserted before a pin under a name prefix, latest first
+proc clock_pads {prefix} {
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}_(\[0-9\]+)\$" [$inst getName] -> index]} {
+      lappend pads [list $index $inst]
+    }
+  }
+  return [lmap pad [lsort -integer -decreasing -index 0 $pads] {lindex $pad 1}]
+}
+
+# Take one buffer out of a clock path, its loads going back onto its input net
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [net_loads $output]
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# Move pins to their target arrivals on the routed layout's parasitics: each entry {pin measure target prefix x y}
+# gains buffers at x y, or loses the ones that an earlier padding put before the pin under the same prefix, until its
+# measure is within half a buffer's delay of the target. A pin's step is learnt from its first change. New nets are
+# timed without wires, which the pads' short nets allow.
+proc repad_clock_arrivals {entries master_name default_step} {
+  set steps [dict create]
+  set changes 0
+  for {set round 0} {$round < 6} {incr round} {
+    set before [dict create]
+    foreach entry $entries {
+      lassign $entry iterm measure target prefix x y
+      set arrival [uplevel #0 $measure]
+      set step [expr {[dict exists $steps $prefix] ? [dict get $steps $prefix] : $default_step}]
+      set count [expr {int(floor(($target - $arrival) / $step + 0.5))}]
+      set pads [clock_pads $prefix]
+      if {$count < 0} { set count [expr {-min(-$count, [llength $pads])}] }
+      if {$count == 0} continue
+      dict set before $prefix [list $arrival $count]
+      if {$count > 0} {
+        set next [expr {[llength $pads] ? [regsub {.*_} [[lindex $pads 0] getName] {}] + 1 : 0}]
+        for {set index 0} {$index < $count} {incr index} {
+          clock_buffer [$iterm getNet] [list $iterm] $master_name ${prefix}_[expr {$next + $index}] $x $y
+        }
+      } else {
+        foreach pad [lrange $pads 0 [expr {-$count - 1}]] {
+          remove_clock_buffer $pad
+        }
+      }
+      incr changes [expr {abs($count)}]
+    }
+    if {![dict size $before]} break
+    dict for {prefix item} $before {
+      lassign $item arrival count
+      set entry [lsearch -inline -index 3 $entries $prefix]
+      set gained [expr {([uplevel #0 [lindex $entry 1]] - $arrival) / $count}]
+      if {$gained > 0} { dict set steps $prefix $gained }
+    }
+  }
+  return $changes
+}
+
+# Delay of the pad buffers before a pin, from the first pad's input to the pin
+proc pad_chain_delay {iterm prefix} {
+  set pads [clock_pads $prefix]
+  if {![llength $pads]} { return 0.0 }
+  return [expr {[late_arrival $iterm] - [late_arrival [[lindex $pads end] findITerm A]]}]
+}
