@@ -11,10 +11,11 @@ test: test-model test-signoff test-place test-early
 test-model:
 	python3 model/run_checks.py
 
-# Lock, design, bench and mutants of the top; lock, design and bench of the partition
+# Lock, design, bench, mutants and coverage of the top, which holds every module; lock, design and bench of the
+# partition
 test-signoff:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/highland_a.toml --only lock,design,bench,mutants --out $(CI_OUT)/highland_a
+	signoff run signoff/highland_a.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/highland_a
 	signoff run signoff/decoder_a.toml --only lock,design,bench --out $(CI_OUT)/decoder_a
 
 # Take the partition through global placement and hold it to the floorplan targets

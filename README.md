@@ -54,11 +54,18 @@ stops on the top: after its second repair, the incremental global route
 leaves 27 overflows beside the second partition's pins (GRT-0232). `make signoff` reads the ECO stage's
 databases, so it does not yet reach the tops.
 
+## RTL freeze
+
+The RTL is frozen at commit 5d87e90, whose last change registers the core
+reset once for each area of the die. From that commit on, CI also runs
+coverage on the top, which holds every module (lines 99.9%, branches 99.4%),
+and any later change to the design is made as an ECO on the routed database.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: model checks, lock, design and bench through `signoff`, the flow of `decoder_a` through global placement, `signoff run --early` on every level, and the floorplan check |
+| `make test` | The CI checks: model checks, lock, design, bench, mutants and coverage through `signoff`, the flow of `decoder_a` through global placement, `signoff run --early` on every level, and the floorplan check |
 | `make place` | Synthesis, floorplan and placement of `decoder_a` and `highland_a` |
 | `make decoder_a-gds` | One level through clock tree, routing, fill, the ECO stage and GDS (any of the four levels) |
 | `make handoff-a` | Hand-off views of revision A: GDS, LEF, Liberty per corner, netlists, SPEF and SDC |
