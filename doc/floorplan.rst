@@ -280,6 +280,15 @@ over the partitions where the legalizer cannot reach rows (DPL-0036).
    and one for the rest, since the flow's mode bounds the ring registers'
    enable to one core period.
 
+The core reset is registered seven times from its synchronizer: once for the
+west column (``core_reset_west_reg``), once for the east column
+(``core_reset_east_reg``), once for the ring node, counters and flags in the
+middle (``core_reset_centre_reg``) and once for each lane's five pipelines
+(``gen_lane[d].u_dec_credit_pipe.reset_reg``, named by synthesis after one of
+its loads). Step 3 puts the column copies into their columns. With one
+register the reset's net ran the length of the die and missed setup by up to
+236 ps once routed.
+
 The thinned strips beside the SRAM pins are released before the fenced
 placement, since each fence's placer counts every blockage in the core
 against its own room; the boxes' fill already counts them at 30%. After each
@@ -298,8 +307,8 @@ Stage run time             8 min to the failure        5 min
 
 The table is from the first sizing (run ``highland_a-place-2``). The two
 failing endpoints there were ``gen_lane[3].u_reorder.has_word`` (-6.6 ps),
-which the synchronous core reset reaches from its one register in the strip
-through a repair tree that runs west to the slots before it turns east, and
+which the synchronous core reset then reached from its one register in the
+strip through a repair tree that ran west to the slots before it turned east, and
 ``scan_out[18]`` (-4.3 ps), whose chain ends on a reorder register in the east
 column, 270 um from the port. The ideal clock and the estimated wires make
 both figures estimates.
@@ -328,6 +337,20 @@ padded to 80 ps before the registers. The figures at SS on placement
 parasitics are in run ``highland_a-cts-2``: taps at 449 to 484 ps, registers
 at 525 ps on average, partition pins within 12 ps of their targets.
 
+Routed, the taps came out 65 ps apart and the partitions' registers up to
+60 ps ahead of the top's (run ``highland_a-route-1``), and global-route
+parasitics missed the routed arrivals by 1 to 51 ps, unevenly between the two
+halves of the tree, so they cannot serve for a balance. The ECO stage
+therefore balances the structure again on the extracted layout before its
+repairs (``flow/highland/clock_balance.tcl``): every tap is padded or
+unpadded to the latest tap without its pads, the register tree's delay is set
+so that the slowest line can still reach its partition, each line is padded
+or unpadded to the registers' arrival less the partition's latency, and each
+SRAM to 80 ps before the registers. An SRAM that stays late with no pad left
+is hung one buffer higher up the distribution tree. On the final database of
+``highland_a-route-1`` that put the taps at 617 to 647 ps, the partition pins
+within 8 ps of their target and the SRAMs at 461 to 497 ps.
+
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
@@ -337,6 +360,10 @@ M7 (0.544 um, the widest the kit allows, every 4.32 um), M8 and M9 (2.0 um,
 the widest, every 6 um, one strap of each rail in every pitch, 1.0 um apart
 as wide straps must be). The M6 straps cross every partition and join its M5
 supply pins. The SRAMs' M4 bars join the M5 straps, and M5 joins M6 over them.
+The grid keeps 0.27 um clear above and below each partition, half the rows'
+halo, so that the M5 straps reach the strip's top rail (y = 8.64 um) and drop
+vias onto it; with the full halo the straps ended on that rail, which was then
+fed only from the channels and rose 6.8% on VSS once routed.
 The vias between M6 and M7 are spaced 0.08 um and those between M8 and M9
 0.114 um, as the kit's rules want, and M8 and M9 get the extraction rules'
 resistance (8.4 and 8.9 mohm/um), which the platform leaves at zero. M6 is

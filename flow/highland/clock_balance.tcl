@@ -82,3 +82,37 @@ foreach entry $sram_entries {
 set sram_arrivals [lmap entry $sram_entries {uplevel #0 [lindex $entry 1]}]
 puts [format "Clock balance: %d SRAMs clocked at %.1f to %.1f ps (target %.1f ps)" [llength $sram_entries] \
   [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] $sram_target]
+
+# Pad the ring clock's free branch and its gated branches to the latest of them without pads
+proc gate_clock_pins {net} {
+  set pins {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [net_loads [lindex $nets $index]] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+set ring_pins [concat [list [[$block findInst ring_clk_free] findITerm A]] \
+  [gate_clock_pins [[$block findBTerm ring_clk] getNet]]]
+set ring_entries {}
+set ring_floor 0.0
+foreach pin $ring_pins {
+  set inst [$pin getInst]
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set measure [list mean_late_arrival [clock_sinks [[$inst findITerm $output] getNet]]]
+  set prefix ring_pad_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set ring_floor [expr {max($ring_floor, [uplevel #0 $measure] - [pad_chain_delay $pin $prefix])}]
+  lappend ring_entries [list $pin $measure {} $prefix {*}[lmap value [$inst getLocation] {microns $value}]]
+}
+set ring_entries [lmap entry $ring_entries {lreplace $entry 2 2 $ring_floor}]
+repad_clock_arrivals $ring_entries $pad_buffer 23.0
+puts [format "Clock balance: ring clock branches at %s ps (target %.1f ps)" \
+  [join [lmap entry $ring_entries {format %.1f [uplevel #0 [lindex $entry 1]]}] ", "] $ring_floor]
+
