@@ -91,7 +91,8 @@ proc gate_clock_pins {net} {
     foreach iterm [net_loads [lindex $nets $index]] {
       set master [[[$iterm getInst] getMaster] getName]
       if {[string match BUF* $master]} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
       } elseif {[string match ICG* $master]} {
         lappend pins $iterm
       }
