@@ -198,6 +198,7 @@ proc remove_clock_buffer {inst} {
 # gains buffers at x y, or loses the ones that an earlier padding put before the pin under the same prefix, until its
 # measure is within half a buffer's delay of the target. A pin's step is learnt from its first change. New nets are
 # timed without wires, which the pads' short nets allow.
+set ::clock_pad_next [dict create]
 proc repad_clock_arrivals {entries master_name default_step} {
   set steps [dict create]
   set changes 0
@@ -213,11 +214,20 @@ proc repad_clock_arrivals {entries master_name default_step} {
       if {$count == 0} continue
       dict set before $prefix [list $arrival $count]
       if {$count > 0} {
-        set next [expr {[llength $pads] ? [regsub {.*_} [[lindex $pads 0] getName] {}] + 1 : 0}]
+        # Number new pads past every pad that the prefix ever had, since a name taken again would pass as an
+        # unchanged cell and be locked where it was put
+        if {![dict exists $::clock_pad_next $prefix]} {
+          dict set ::clock_pad_next $prefix [expr {[llength $pads] ? [regsub {.*_} [[lindex $pads 0] getName] {}] + 1 : 0}]
+        }
         for {set index 0} {$index < $count} {incr index} {
-          clock_buffer [$iterm getNet] [list $iterm] $master_name ${prefix}_[expr {$next + $index}] $x $y
+          set next [dict get $::clock_pad_next $prefix]
+          clock_buffer [$iterm getNet] [list $iterm] $master_name ${prefix}_$next $x $y
+          dict set ::clock_pad_next $prefix [expr {$next + 1}]
         }
       } else {
+        if {![dict exists $::clock_pad_next $prefix]} {
+          dict set ::clock_pad_next $prefix [expr {[regsub {.*_} [[lindex $pads 0] getName] {}] + 1}]
+        }
         foreach pad [lrange $pads 0 [expr {-$count - 1}]] {
           remove_clock_buffer $pad
         }
