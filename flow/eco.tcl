@@ -38,15 +38,53 @@ proc signal_nets {insts} {
   return $nets
 }
 
+# A level with hardened blocks has rows only beside them; its boxes of rows take the repair cells off the blocks
+if {[file exists flow/$block_name/boxes.tcl]} {
+  source flow/$block_name/boxes.tcl
+}
+
+# Cells whose box overlaps a hardened block or macro
+proc over_blocks {insts} {
+  set blocks [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+  }]
+  set over {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach block $blocks {
+      if {[$box xMin] < [$block xMax] && [$box xMax] > [$block xMin] && [$box yMin] < [$block yMax] &&
+          [$box yMax] > [$block yMin]} {
+        lappend over $inst
+        break
+      }
+    }
+  }
+  return $over
+}
+
 # Legalize with the cells that are unchanged since a snapshot locked, so that only new and resized cells move
 proc legalize_changed {snapshot} {
   set locked {}
+  set free {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $snapshot $name]} continue
-    if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $snapshot $name] || [lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+      lappend free $inst
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  }
+
+  # Move the new cells that repair put over a block into the nearest rows, since the legalizer looks only 100 rows
+  # away and one repeater over a partition of the top stopped it (DPL-0036)
+  if {[llength [info procs move_into_boxes]]} {
+    set boxes [free_boxes]
+    set room [box_room $boxes $::repair_fill]
+    set over [over_blocks $free]
+    lassign [move_into_boxes $over $boxes [lsearch -all $boxes *] room] moved
+    puts "Placement: $moved new cells moved off the blocks"
   }
   detailed_placement
   foreach inst $locked {
