@@ -239,7 +239,9 @@ set signal_nets [lmap net [$block getNets] {
   expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : [$net getName]}
 }]
 destroy_wires $signal_nets
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/7_eco_congestion.rpt
+
+# Let a last overflow through to the detailed router (highland_b had one, 23 wires on 22 tracks in the strip)
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/7_eco_congestion.rpt -allow_congestion
 
 # Repair slew and hold again on the new global routes, since the detailed routes follow them far more closely than
 # the old wires that the first repair was timed on (one register's net reached 338 ps after the reroute). The slew
