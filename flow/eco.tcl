@@ -86,7 +86,10 @@ proc legalize_changed {snapshot} {
     lassign [move_into_boxes $over $boxes [lsearch -all $boxes *] room] moved
     puts "Placement: $moved new cells moved off the blocks"
   }
-  detailed_placement
+
+  # Search 100 um by 60 um for a site, since a repeater in a full channel between two partitions of the top found
+  # none within the default 500 sites and 100 rows (DPL-0036)
+  detailed_placement -max_displacement {100 60}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
