@@ -448,27 +448,24 @@ south edge that the cut keeps.
 Status
 ------
 
-Both partitions run to GDS (``make decoder_a-gds``, ``make decoder_b-gds``):
-clock tree, global and detailed routing with no violation, fill, and the ECO
-stage. The ECO stage repairs slew, setup and hold on the extracted
+Every level runs to GDS (``make decoder_a-gds`` and the same for the other
+three levels): clock tree, global and detailed routing with no violation,
+fill, and the ECO stage. The ECO stage balances the top's clock structure on
+the extracted layout, repairs slew, setup and hold on the extracted
 parasitics, routes every signal net again from fresh global routes, repairs
 slew and hold once more on those global routes, and then routes in detail.
-With that second repair ``decoder_a`` passes setup, hold and slew at every
-corner in both modes in ``signoff run``, and ``decoder_b`` passes setup and
-hold, with one scan enable net over the slew limit at TT and FF (run
-``decoder-eco-3``).
+``decoder_a`` (run ``decoder-eco-3``) and ``decoder_b`` (run
+``decoder_b-eco-4``) pass ``signoff run``.
 
-The top places, clocks and routes in both revisions (run
-``highland_a-route-1``): no overflow in global routing, no violation after
-detailed routing, a drop at the floorplan of 1.31% on VDD and 0.63% on VSS
-(1.38% and 1.14% at 3.5 W/mm2) against 1.6%. On the final stage's
-databases setup is missed by 78.7 ps in revision A and 235.9 ps in revision
-B, in both on the core reset's register, whose tap is clocked late once the
-wires are routed, and the strip's top VSS rail, which the M5 straps do not
-reach, drops 6.8%. The ECO stage stops on the top (GRT-0232 after its second
-repair), so the tops have no ECO-stage database or GDS yet.
+The tops were run from the frozen RTL in run ``highland_a-route-2``. In
+``highland_a`` hold, the clocks' port registers, the IR drop (0.58%), LVS
+and the sampled DRC pass; setup misses by 40.0 ps on the slot select of lane
+2's read multiplexer, which slew repair buffered as a chain of ten buffers,
+and 45 pins are over the slew limit at SS. The utilization of the tops stays
+under its targets, since the columns and the strip are set by their macros,
+logic room and registers.
 
 .. figure:: images/highland_a_route.png
 
-   ``highland_a`` after detailed routing and fill (run ``highland_a-route-1``,
-   commit 0b1a282).
+   ``highland_a`` after the ECO stage (run ``highland_a-route-2``,
+   commit 3dfb7f5).

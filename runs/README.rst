@@ -28,7 +28,9 @@ highland_b-groute-1   a9736f2  global route    -         -        -       8     
 decoder_a-eco-3       910b4e8  sign-off        +13.4     0        +2.3    0         0       9,236
 decoder_b-eco-3       910b4e8  sign-off part   +9.1      0        +1.0    0         -       9,295
 highland_a-route-1    0b1a282  final stage     -78.7     -209.8   -4.9    0         -       2,698
-highland_b-route-1    0b1a282  final stage     -235.9    -10,560  -16.0   0         -       2,748
+decoder_b-eco-4       5d87e90  sign-off        +5.1      0        +2.0    0         0       9,297
+highland_a-route-2    3dfb7f5  sign-off        -40.0     -3,045   +3.4    0         0       2,788
+@HBROW@highland_b-route-1    0b1a282  final stage     -235.9    -10,560  -16.0   0         -       2,748
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -45,3 +47,5 @@ Records:
 * :doc:`highland_a-groute-1`, which also covers highland_b-groute-1
 * :doc:`decoder-eco-3`, which covers decoder_a-eco-3 and decoder_b-eco-3
 * :doc:`highland_a-route-1`, which also covers highland_b-route-1
+* :doc:`decoder_b-eco-4`
+* :doc:`highland_a-route-2`, which also covers highland_b-route-2

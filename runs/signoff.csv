@@ -13,3 +13,17 @@ decoder_a,setup_slack_ns,0.013375
 decoder_a,synth_cells,60551
 decoder_a,timed_endpoints,39206
 decoder_a,wire_length_um,432669
+decoder_b,bench_decode_cycles,1200
+decoder_b,bench_frame_interval_cycles,300
+decoder_b,cell_area_um2,9297.37
+decoder_b,core_area_um2,20085.4
+decoder_b,die_area_um2,20710
+decoder_b,excepted_endpoints,0
+decoder_b,exceptions,1
+decoder_b,hold_slack_ns,0.00196
+decoder_b,period_ns,1
+decoder_b,power_mw,100.13
+decoder_b,setup_slack_ns,0.005094
+decoder_b,synth_cells,60551
+decoder_b,timed_endpoints,39206
+decoder_b,wire_length_um,431783

@@ -8,9 +8,9 @@ returns the information bits in frame order with a status word. It is built
 in ASAP7 at 1.0 GHz as four hardened `decoder` partitions inside the top
 level `highland`, in two outlines (revisions A and B).
 
-![decoder_a after routing](doc/images/decoder_a_route.png)
+![highland_a after the ECO stage](doc/images/highland_a_route.png)
 
-*`decoder_a` after routing and fill (run decoder_a-route-1, commit ed219a7): APP banks along the west and east edges, check-message memories back to back at the north end.*
+*`highland_a` after the ECO stage (run highland_a-route-2, commit 3dfb7f5): the six frame slots in the west column, the four decoder partitions, the reorder buffers in the east column and the pipeline strip along the south edge.*
 
 The design is **not signed off**. The table below gives each target against
 its latest measured figure; every miss is listed in `signoff/pending`.
@@ -19,40 +19,42 @@ involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 | decoder-eco-3 (whole sign-off of `decoder_a`), 910b4e8 |
-| Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | decoder-eco-3, 910b4e8 |
+| Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 | highland_a-route-2 (whole sign-off of `highland_a`), 3dfb7f5 |
+| Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | highland_a-route-2, 3dfb7f5 |
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
-| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows, as the command samples) | decoder-eco-3, 910b4e8 |
-| Sign-off, `decoder_b` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slew (one scan enable net) and its record row are listed | decoder-eco-3, 910b4e8 |
-| Setup and hold at SS and FF, `decoder_a` | slack at least 0 | setup +13.4 ps, hold +2.3 ps | decoder-eco-3, 910b4e8 |
-| Setup and hold, `decoder_b` | slack at least 0 | setup +9.1 ps, hold +1.0 ps | decoder-eco-3, 910b4e8 |
-| Slew, partitions | at most 320 ps (kit) | `decoder_a` passes; `decoder_b` one scan enable net at up to 325 ps (TT) and 340 ps (FF) | decoder-eco-3, 910b4e8 |
-| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 38.6 ps (SS), 31.0 ps (FF); `decoder_b` 82.1 ps (SS) | decoder-eco-3, 910b4e8 |
-| Port registers against the mean clock arrival, partitions | within 5% of the period (the command's bar on this kit) | both pass | decoder-eco-3, 910b4e8 |
-| Setup at SS, tops | slack at least 0 | `highland_a` -78.7 ps, `highland_b` -235.9 ps, both on the core reset's register, clocked late once routed (final stage's database; the ECO stage stops on the top) | highland_a-route-1, 0b1a282 |
-| Hold at SS and FF, tops | slack at least 0 | `highland_a` -4.9 ps, `highland_b` -16.0 ps (FF) | highland_a-route-1, 0b1a282 |
-| Slew, tops | at most 320 ps (kit) | `highland_a` 438 pins, up to 499 ps; `highland_b` 426 pins, up to 613 ps | highland_a-route-1, 0b1a282 |
-| Top's clock tree against the partitions (own script, routed) | registers with the partitions' registers, within 30 ps | top's registers at 634.4 ps (skew 83.7 ps); the partitions' registers 25.9 to 98.3 ps earlier | highland_a-route-1, 0b1a282 |
-| Flat timing across the hierarchy, revision A (own script) | slack at least 0 | setup -78.7 ps; hold -34.1 ps (SS), -17.8 ps (FF), -19.4 ps in shift | highland_a-route-1, 0b1a282 |
-| Static IR drop, partition share | at most 0.4% | 0.27% | decoder-eco-3, 910b4e8 |
-| Static IR drop, top share | at most 1.6% | at the floorplan 1.31% VDD and 0.63% VSS (A), 1.32% and 0.63% (B); routed, in `signoff run`: VSS 6.84% (A) and 6.64% (B) on the strip's top rail, which the grid does not strap | highland_a-route-1, 0b1a282 |
-| DRC and LVS | clean | `decoder_a` clean; tops' final-stage GDS: LVS passes in both revisions, DRC clean on the windows that the command samples (232 of 1,160 in `highland_a`, 209 of 1,044 in `highland_b`) | decoder-eco-3, 910b4e8; highland_a-route-1, 0b1a282 |
-| Scan chains (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops shift; `highland_a` 20 chains, 40,788 flops with the partitions, shift on the final stage's netlists | decoder-eco-3, 910b4e8; highland_a-route-1, 0b1a282 |
-| SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 1.4% (`highland_a`), 1.6% (`highland_b`) | decoder-eco-3; highland_a-route-1 |
-| Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 42.5% routed, since the columns got the logic room that global routing needed | decoder-eco-3; highland_a-route-1 |
-| Utilization, revision B (own script) | 55% partition, 54% top | 56.1% partition; top 45.3% routed | decoder-eco-3; highland_a-route-1 |
-| B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 213 west, south and east pins exact; the four flags on B's north edge | decoder-eco-3; highland_a-route-1 |
-| Channels between partitions | at most 10 um | 3.24 um | highland_a-route-1, 0b1a282 |
-| Global routing overflow, tops | none | 0 in both revisions | highland_a-route-1, 0b1a282 |
-| Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder-eco-3, 910b4e8 |
-| Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out; top bench 28 of 30 | decoder-eco-3; decoder_a-mutants-1, 53f52e5; CI, 3c4f351 |
-| Coverage, `decoder_a` | as the command requires | lines 99.8%, branches 99.4% | decoder-eco-3, 910b4e8 |
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (DRC on 50 of 247 windows, as the command samples), judged again after the RTL freeze | decoder-eco-3 (database, 910b4e8); whole run at 925cbd1, in highland_a-route-2 |
+| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows, as the command samples) | decoder_b-eco-4, 5d87e90 |
+| Sign-off, `highland_a` | SIGNOFF PASS | whole run under way | highland_a-route-2, 3dfb7f5 |
+| Sign-off, `highland_b` | SIGNOFF PASS | whole run under way | highland_b-route-2, 925cbd1 |
+| Setup and hold at SS and FF, partitions | slack at least 0 | `decoder_a` +13.4 ps, +2.3 ps; `decoder_b` +5.1 ps, +2.0 ps | decoder-eco-3, 910b4e8; decoder_b-eco-4, 5d87e90 |
+| Slew, partitions | at most 320 ps (kit) | both pass | decoder-eco-3; decoder_b-eco-4 |
+| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 38.6 ps (SS), 31.0 ps (FF); `decoder_b` 82.5 ps (SS) | decoder-eco-3, 910b4e8; decoder_b-eco-4, 5d87e90 |
+| Port registers against the mean clock arrival | within 5% of the period (the command's bar on this kit) | partitions pass; `highland_a` 49.9 ps, pass; `highland_b` two `pma_flag` registers 100.3 ps late (SS) | decoder-eco-3; decoder_b-eco-4; highland_a-route-2 |
+| Setup at SS, tops | slack at least 0 | `highland_a` -40.0 ps on 118 endpoints, lane 2's read-multiplexer select through a chain of ten repair buffers; `highland_b` -47.9 ps on 54 endpoints, the port reset from its synchronizer to the east column (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
+| Hold at SS and FF, tops | slack at least 0 | `highland_a` passes (+3.4 ps at FF); `highland_b` passes (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
+| Slew, tops | at most 320 ps (kit) | `highland_a` 45 pins at SS up to 415 ps, 90 at FF; `highland_b` 43 pins at SS up to 390 ps, 58 at FF (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
+| Top's clock tree against the partitions (own script, routed) | registers with the partitions' registers, within 30 ps | `highland_a` top's registers skew 76.0 ps (SS), 59.6 ps (FF); partitions 22.0 to 39.0 ps early at SS, within 13.4 ps at FF; ring clock skew 85.8 ps; `highland_b` top's registers skew 150.0 ps (SS), partitions 52.7 to 107.9 ps early, ring 107.9 ps | highland_a-route-2, 3dfb7f5; highland_b-route-2, 925cbd1 |
+| Flat timing across the hierarchy (own script) | slack at least 0 | revision A: setup -40.0 ps; hold +8.6 ps (SS), +3.4 ps (FF); shift passes; revision B: setup -50.2 ps, hold -40.5 ps (SS) and -12.6 ps (FF), shift hold -18.2 ps (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
+| Static IR drop, partition share | at most 0.4% | 0.27% (both) | decoder-eco-3; decoder_b-eco-4 |
+| Static IR drop, top share | at most 1.6% | `highland_a` 0.58% (4.0 mV); `highland_b` passes (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
+| DRC and LVS | clean | clean at every level that ran: DRC on the windows that the command samples (`highland_a` 232 of 1,160), LVS by tracing metal to the cells' pins | highland_a-route-2; decoder_b-eco-4; decoder-eco-3 |
+| Scan chains (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops; `highland_a` 20 chains, 40,794 flops with the partitions, on the ECO netlists | decoder-eco-3, 910b4e8; highland_a-route-2, 3dfb7f5 |
+| Control outputs after reset (own four-state simulation) | none unknown | pass, 8,018 checks | highland_a-route-2, 3dfb7f5 |
+| SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 2.2% (`highland_a`), 2.2% (`highland_b`) | decoder-eco-3; decoder_b-eco-4; highland_a-route-2 |
+| Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 43.0% routed, since the columns got the logic room that global routing needed | decoder-eco-3; highland_a-route-2 |
+| Utilization, revision B (own script) | 55% partition, 54% top | 56.1% partition; top 45.9% routed | decoder_b-eco-4; highland_b-route-2 |
+| B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 213 west, south and east pins exact; the four flags on B's north edge (ECO-stage databases) | highland_b-route-2 |
+| Channels between partitions | at most 10 um | 3.24 um | highland_a-route-2 |
+| Global routing overflow, tops | none | 0 in both revisions | highland_a-route-2 |
+| Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_b-eco-4, 5d87e90 |
+| Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out; top 27 of 30 and 19 of 20 in control logic, one survivor (a lane's reset copy) unobservable by reasoning and three not yet examined | decoder_b-eco-4; decoder_a-mutants-1, 53f52e5; highland_a-route-2 |
+| Coverage | as the command requires | top (every module) lines 99.9%, branches 99.4%; `decoder_b` 99.8% and 99.4% | highland_a-route-2; decoder_b-eco-4 |
 
-The tops' figures come from `signoff run` and the project's scripts on the
-final stage's databases, in a scratch configuration, because the ECO stage
-stops on the top: after its second repair, the incremental global route
-leaves 27 overflows beside the second partition's pins (GRT-0232). `make signoff` reads the ECO stage's
-databases, so it does not yet reach the tops.
+Every figure of the tops comes from their ECO stage's databases, GDS and
+netlists, through `signoff run` and the project's scripts. `decoder_a`'s
+database is the one of run decoder-eco-3 (ECO stage of 910b4e8); the ECO
+stage has changed since (a wider slew margin and the fixes for the top) and
+has not been run on it again.
 
 ## RTL freeze
 
