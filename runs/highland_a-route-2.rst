@@ -91,8 +91,16 @@ Sign-off of highland_a
 
 ``signoff run signoff/highland_a.toml`` on the ECO stage's database and GDS
 (whole run, four cores). The first whole run found the pending rows of the
-IR drop and of the ECO stage's failure no longer failing, which fails them;
-the rows were removed and the run repeated.
+IR drop and of the ECO stage's failure no longer failing, which fails them,
+and the levels check found ``decoder_a``'s report older than the frozen RTL,
+since the partition's bench runs inside the top. ``decoder_a`` was judged
+again on its unchanged database (SIGNOFF PASS, 29 checks), the rows were
+removed, and the whole run repeated at six cores with ``--record``::
+
+    SIGNOFF OPEN highland_a (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``decoder_b`` was judged again in the same way (SIGNOFF PASS, 29 checks)
+before ``highland_b``'s whole run.
 
 ==========================  ==========================  ==========================
 Item                        highland_a-route-1          highland_a-route-2

@@ -24,7 +24,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
 | Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (DRC on 50 of 247 windows, as the command samples), judged again after the RTL freeze | decoder-eco-3 (database, 910b4e8); whole run at 925cbd1, in highland_a-route-2 |
 | Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows, as the command samples) | decoder_b-eco-4, 5d87e90 |
-| Sign-off, `highland_a` | SIGNOFF PASS | whole run under way | highland_a-route-2, 3dfb7f5 |
+| Sign-off, `highland_a` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (levels, IR, clocks, hold, DRC on 232 of 1,160 windows, LVS, gate-level benches, coverage, mutants among them); setup and slew are open and listed | highland_a-route-2, 3dfb7f5 |
 | Sign-off, `highland_b` | SIGNOFF PASS | whole run under way | highland_b-route-2, 925cbd1 |
 | Setup and hold at SS and FF, partitions | slack at least 0 | `decoder_a` +13.4 ps, +2.3 ps; `decoder_b` +5.1 ps, +2.0 ps | decoder-eco-3, 910b4e8; decoder_b-eco-4, 5d87e90 |
 | Slew, partitions | at most 320 ps (kit) | both pass | decoder-eco-3; decoder_b-eco-4 |
