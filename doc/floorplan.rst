@@ -461,7 +461,10 @@ The tops were run from the frozen RTL in run ``highland_a-route-2``. In
 ``highland_a`` hold, the clocks' port registers, the IR drop (0.58%), LVS
 and the sampled DRC pass; setup misses by 40.0 ps on the slot select of lane
 2's read multiplexer, which slew repair buffered as a chain of ten buffers,
-and 45 pins are over the slew limit at SS. The utilization of the tops stays
+and 45 pins are over the slew limit at SS. In ``highland_b`` the same checks
+pass but the clocks' port registers; setup misses by 47.9 ps on the port
+reset, and the clock came out unbalanced after the ECO stage's reroute (run
+``highland_b-route-2``). The utilization of the tops stays
 under its targets, since the columns and the strip are set by their macros,
 logic room and registers.
 

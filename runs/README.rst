@@ -30,7 +30,8 @@ decoder_b-eco-3       910b4e8  sign-off part   +9.1      0        +1.0    0     
 highland_a-route-1    0b1a282  final stage     -78.7     -209.8   -4.9    0         -       2,698
 decoder_b-eco-4       5d87e90  sign-off        +5.1      0        +2.0    0         0       9,297
 highland_a-route-2    3dfb7f5  sign-off        -40.0     -3,045   +3.4    0         0       2,788
-@HBROW@highland_b-route-1    0b1a282  final stage     -235.9    -10,560  -16.0   0         -       2,748
+highland_b-route-2    925cbd1  sign-off        -47.9     -923     +1.0    0         0       2,861
+highland_b-route-1    0b1a282  final stage     -235.9    -10,560  -16.0   0         -       2,748
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:

@@ -135,7 +135,12 @@ Revision B
 ----------
 
 ``signoff run signoff/highland_b.toml --only slack,clocks,electrical,ir`` on
-the ECO stage's database (then the whole run, below):
+the ECO stage's database, then the whole run (six cores, ``--record``)::
+
+    SIGNOFF OPEN highland_b (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Levels, IR drop, hold, DRC on 209 of 1,044 windows, LVS and the gate-level
+benches pass.
 
 ==========================  ==========================  ==========================
 Item                        highland_b-route-1          highland_b-route-2
