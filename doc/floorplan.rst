@@ -279,6 +279,13 @@ over the partitions where the legalizer cannot reach rows (DPL-0036).
 6. Split scan enable at its port into a branch for the ring clock's registers
    and one for the rest, since the flow's mode bounds the ring registers'
    enable to one core period.
+7. Give every data net of more than 48 loads a buffer tree by place: its
+   loads are halved along the wider side until each group has at most 16,
+   a buffer stands at each group's centre, and the buffers are grouped by
+   eight in the same way up to the driver. Slew repair on its own buffers
+   such a net as one chain along its route, and lane 2's read select crossed
+   ten buffers in series (320 ps) in run ``highland_a-route-2``. The trees
+   also serve the resets and the scan enable.
 
 The core reset is registered seven times from its synchronizer: once for the
 west column (``core_reset_west_reg``), once for the east column

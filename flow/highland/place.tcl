@@ -232,3 +232,62 @@ set ys [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
 set middle [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $ring_enables -location $middle \
   -buffer_name ring_scan_en_buffer -net_name ring_scan_en
+
+# Split a list of {pin x y} into groups of at most size pins, halving the wider side of each group at the count
+# that keeps the groups full
+proc split_by_place {items size} {
+  set count [llength $items]
+  if {$count <= $size} { return [list $items] }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {round($count * double($groups / 2) / $groups)}]
+  return [concat [split_by_place [lrange $sorted 0 $first-1] $size] [split_by_place [lrange $sorted $first end] $size]]
+}
+
+# Buffer a net's loads as a tree by place, leaves of leaf_size loads under branches of branch_size buffers, and
+# return the new buffers
+proc buffer_fanout_tree {net_name leaf_size branch_size} {
+  set buffers {}
+  set size $leaf_size
+  while 1 {
+    set items {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend items [list $pin $x $y]
+    }
+    if {[llength $items] <= $size} break
+    foreach group [split_by_place $items $size] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set name fanout_tree_[incr ::fanout_tree_count]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name -load_pins [lmap item $group {lindex $item 0}] \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+      set load [sta::sta_to_db_pin [lindex $group 0 0]]
+      lappend buffers [[[$load getNet] getFirstOutput] getInst]
+    }
+    set size $branch_size
+  }
+  return $buffers
+}
+
+# Give every data net of more than 48 loads a buffer tree by place, since slew repair buffers a long net as one
+# chain along its route (lane 2's read select crossed ten buffers in series, 320 ps) and the reset and scan
+# enable nets cross the die
+set ::fanout_tree_count 0
+set tree_buffers {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 49} continue
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+  }
+  if {$clocked} continue
+  lappend tree_buffers {*}[buffer_fanout_tree [$net getName] 16 8]
+}
+set room [box_room $boxes 1.0]
+lassign [move_into_boxes $tree_buffers $boxes [concat {*}[dict values $areas]] room] moved
+puts "Placement: [llength $tree_buffers] buffers build the trees of nets over 48 loads, $moved moved off the partitions"
