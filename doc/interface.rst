@@ -157,8 +157,10 @@ Address       Name        Reset    Contents
 others        -           0x0000   Read as 0; writes ignored
 ============  ==========  =======  ====================================================
 
-The counters are 16 bits, count on ``clk`` and wrap. A frame counts when its
-last word leaves its decoder. A snapshot copies all counters in one ``clk``
+The counters are 16 bits, count on ``clk`` and wrap. DONE and FAIL count a
+frame when its last word leaves its decoder. SHORT counts a frame when the
+word with ``llr_start`` = 1 that ends it short is taken, before the frame is
+decoded. A snapshot copies all counters in one ``clk``
 cycle; an event in that cycle is counted after the copy and shows in the
 next snapshot. A write to SNAPSHOT while one is pending is ignored. While
 the core is in reset a snapshot stays pending and completes after the

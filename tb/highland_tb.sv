@@ -1744,6 +1744,12 @@ module highland_tb;
     int          low;
     int          high;
     int          pending_count = 0;
+    int          steps;
+    int          kept_done [4];
+    int          kept_failed [4];
+    int          kept_shorts;
+    bit          completed_before_release;
+    int          completed_count = 0;
 
     ready_mode = READY_RANDOM;
     ready_percent = 90;
@@ -1925,6 +1931,75 @@ module highland_tb;
     wait_traffic_done(20000, "ring after the core reset");
     check_flags("ring after the core reset");
     check_counters_exact("ring after the core reset");
+
+    // A snapshot that completes before rst_n rises was taken before the reset and holds the
+    // counts from before it. One still pending then completes after the reset with zeros.
+    note("core resets swept over a snapshot's transfer");
+    steps = int'(7.0 * ring_period / clk_period);
+    for (int step = 0; step < steps; step++) begin
+      push_short(step % SHORT_CASES);
+      push_frame(28 + step % 4);
+      wait_traffic_done(6000, "ring before a core reset in a snapshot");
+      for (int d = 0; d < 4; d++) begin
+        kept_done[d] = done_count[d];
+        kept_failed[d] = fail_count[d];
+      end
+      kept_shorts = short_count;
+
+      // write the snapshot and reset the core step cycles later
+      ring_lock();
+      ring_access(2'b01, 6'd0, 8'h02, 16'h0001, value, 1'b1);
+      ring_in_valid = 1'b0;
+      written = last_byte_time;
+      wait_ns(written + 1.37 + step * clk_period - $realtime);
+      completed_before_release = 1'b0;
+
+      // poll SNAPSHOT through a long core reset
+      fork
+        core_reset(200);
+        begin
+          for (int poll = 0; poll < 5; poll++) begin
+            ring_read(8'h02, value);
+            if (!rst_n && !value[0]) begin
+              completed_before_release = 1'b1;
+            end
+          end
+        end
+      join
+
+      // wait for a snapshot left pending by the reset
+      if (completed_before_release) begin
+        completed_count++;
+      end else begin
+        for (int poll = 0; poll < 60 && value[0]; poll++) begin
+          ring_read(8'h02, value);
+        end
+        if (value[0]) begin
+          check_failed($sformatf("snapshot with a core reset %0d cycles after its write still pending after 60 reads", step));
+        end
+        for (int d = 0; d < 4; d++) begin
+          kept_done[d] = 0;
+          kept_failed[d] = 0;
+        end
+        kept_shorts = 0;
+      end
+      read_counters(done, failed, shorts);
+      ring_unlock();
+
+      // compare with the counts that the snapshot must hold
+      for (int d = 0; d < 4; d++) begin
+        if (done[d] != kept_done[d] || failed[d] != kept_failed[d]) begin
+          check_failed($sformatf("snapshot with a core reset %0d cycles after its write, %0s: decoder %0d DONE %0d FAIL %0d, expected %0d and %0d",
+                                 step, completed_before_release ? "complete before rst_n rose" : "pending through the reset",
+                                 d, done[d], failed[d], kept_done[d], kept_failed[d]));
+        end
+      end
+      if (shorts != kept_shorts) begin
+        check_failed($sformatf("snapshot with a core reset %0d cycles after its write, %0s: SHORT %0d, expected %0d",
+                               step, completed_before_release ? "complete before rst_n rose" : "pending through the reset", shorts, kept_shorts));
+      end
+    end
+    note($sformatf("%0d of %0d snapshots complete before rst_n rose, the rest after the reset", completed_count, steps));
   endtask
 
   task automatic run_config();
@@ -2120,6 +2195,7 @@ module highland_tb;
       "workload": watchdog_ns = 60000.0;
       "backpressure": watchdog_ns = 120000.0;
       "reset_min": watchdog_ns = 120000.0;
+      "ring": watchdog_ns = 150000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
