@@ -249,8 +249,17 @@ proc split_by_place {items size} {
 }
 
 # Buffer a net's loads as a tree by place, leaves of leaf_size loads under branches of branch_size buffers, and
-# return the new buffers
+# return the new buffers. A leaf stands at its loads' centre and a branch at the point of its loads' box nearest the
+# driver, since a branch at the centre of loads in both columns stood over a partition, was moved up a channel, and
+# made revision B's port reset run 70 um north and back (-157 ps at global route).
 proc buffer_fanout_tree {net_name leaf_size branch_size} {
+  set db_net [[ord::get_db_block] findNet $net_name]
+  set driver [$db_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found source_x source_y
+  } else {
+    lassign [lrange [[lindex [$db_net getBTerms] 0] getFirstPinLocation] 1 2] source_x source_y
+  }
   set buffers {}
   set size $leaf_size
   while 1 {
@@ -261,8 +270,15 @@ proc buffer_fanout_tree {net_name leaf_size branch_size} {
     }
     if {[llength $items] <= $size} break
     foreach group [split_by_place $items $size] {
-      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      if {$size == $leaf_size} {
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+      } else {
+        set x [expr {min(max($source_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+        set y [expr {min(max($source_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+      }
       set name fanout_tree_[incr ::fanout_tree_count]
       insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name -load_pins [lmap item $group {lindex $item 0}] \
         -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
