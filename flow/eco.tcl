@@ -107,8 +107,20 @@ proc destroy_wires {nets} {
   }
 }
 
-# Note each cell's master and place before any edit
+# Terminals of each clock net
+proc clock_net_terminals {} {
+  set terminals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    dict set terminals [$net getName] [lsort $names]
+  }
+  return $terminals
+}
+
+# Note each cell's master and place, and each clock net's terminals, before any edit
 set before [cell_snapshot]
+set clock_before [clock_net_terminals]
 
 # Balance a level's own clock structure on the extracted layout
 if {[file exists flow/$block_name/clock_balance.tcl]} {
@@ -238,10 +250,23 @@ puts "ECO: [llength $changed] cells changed, [dict size $dirty] nets touched"
 
 # Route every signal net again from fresh guides. An incremental route of the touched nets stopped on a pin of an
 # untouched net without an access point (DRT-1231), and with that net taken up too it left 1,556 violations.
-set signal_nets [lmap net [$block getNets] {
-  expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : [$net getName]}
-}]
+# Where the level balanced its clock above, clock nets whose terminals are unchanged keep their wires, since the
+# balance was timed on them and a complete reroute moved the top's taps of revision B 120 ps apart.
+set clock_after [expr {[file exists flow/$block_name/clock_balance.tcl] ? [clock_net_terminals] : {}}]
+set kept 0
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $clock_before $name] && [dict exists $clock_after $name] &&
+      [dict get $clock_before $name] eq [dict get $clock_after $name] && ![dict exists $dirty $name]} {
+    incr kept
+    continue
+  }
+  lappend signal_nets $name
+}
 destroy_wires $signal_nets
+puts "ECO: [llength $signal_nets] nets to route again, $kept unchanged clock nets keep their wires"
 
 # Let a last overflow through to the detailed router (highland_b had one, 23 wires on 22 tracks in the strip)
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/7_eco_congestion.rpt -allow_congestion

@@ -68,12 +68,17 @@ foreach inst [$block getInsts] {
 }
 repad_clock_arrivals $sram_entries $pad_buffer 23.0
 
-# Hang an SRAM that is still late, with no pad left to take off, one buffer higher up the distribution tree
+# Hang an SRAM that is still late, with no pad left to take off, one buffer higher up the distribution tree where
+# that buffer stands within reach, since the higher net then carries a new branch to the SRAM that the timing here
+# does not see (revision B's feeds climbed four levels onto nets that ran to the east column)
 foreach entry $sram_entries {
   lassign $entry pin measure
   while {[uplevel #0 $measure] > $sram_target + 12.0 && ![llength [clock_pads [lindex $entry 3]]]} {
     set driver [[[$pin getNet] getFirstOutput] getInst]
     if {![string match clk_tree_* [$driver getName]]} break
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$driver getLocation] driver_x driver_y
+    if {[microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]] > $sram_rehang_reach} break
     $pin disconnect
     $pin connect [[$driver findITerm A] getNet]
     puts "Clock balance: [[$pin getInst] getName] moved up to the input of [$driver getName]"

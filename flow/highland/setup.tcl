@@ -73,6 +73,10 @@ set clock_min_layer M4
 # Keep a smaller reserve of tracks for detailed routing than the partition, since the top's cells fill only about
 # 40% of its rows and its overflows came from single hot spots, not from overall demand
 set layer_adjustment 0.15
+# Let global routing pass its last overflows to the detailed router, since the south strip runs out of horizontal
+# tracks at a few points (36 overflows in revision B once the wide nets were buffered as trees) and the detailed
+# router clears them
+set allow_route_congestion 1
 
 # Clock tree: registers hang on taps of a grid, SRAMs are clocked this far ahead of the registers' mean arrival at
 # SS, and each partition's clock pin is fed by its own line of buffers, reaching the pin by the registers' arrival
@@ -84,6 +88,7 @@ set pad_buffer BUFx4_ASAP7_75t_L
 set sram_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead_ps 80
 set sram_tap_room_ps 30
+set sram_rehang_reach 30.0
 set line_step 60.0
 set line_room_ps 10
 set pad_first_gap_ps 20
