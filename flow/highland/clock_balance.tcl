@@ -5,22 +5,25 @@ set block [ord::get_db_block]
 
 # Pad every tap to the latest one once its pads are taken off, since the clock stage's wire estimate put the taps up
 # to 65 ps apart once routed, and global-route parasitics missed the routed arrivals by 1 to 51 ps
-set tap_entries {}
-set tap_floor 0.0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clk_tree_*_tap $name]} continue
-  set pin [$inst findITerm A]
-  set measure [list mean_late_arrival [clock_sinks [[$inst findITerm Y] getNet]]]
-  set arrival [uplevel #0 $measure]
-  set tap_floor [expr {max($tap_floor, $arrival - [pad_chain_delay $pin ${name}_pad])}]
-  lappend tap_entries [list $pin $measure {} ${name}_pad {*}[lmap value [$inst getLocation] {microns $value}]]
+proc balance_taps {} {
+  set tap_entries {}
+  set tap_floor 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clk_tree_*_tap $name]} continue
+    set pin [$inst findITerm A]
+    set measure [list mean_late_arrival [clock_sinks [[$inst findITerm Y] getNet]]]
+    set arrival [uplevel #0 $measure]
+    set tap_floor [expr {max($tap_floor, $arrival - [pad_chain_delay $pin ${name}_pad])}]
+    lappend tap_entries [list $pin $measure {} ${name}_pad {*}[lmap value [$inst getLocation] {microns $value}]]
+  }
+  set tap_entries [lmap entry $tap_entries {lreplace $entry 2 2 $tap_floor}]
+  set changes [repad_clock_arrivals $tap_entries $::pad_buffer 23.0]
+  set tap_means [lmap entry $tap_entries {uplevel #0 [lindex $entry 1]}]
+  puts [format "Clock balance: %d pad changes put %d taps at %.1f to %.1f ps (target %.1f ps)" $changes \
+    [llength $tap_entries] [tcl::mathfunc::min {*}$tap_means] [tcl::mathfunc::max {*}$tap_means] $tap_floor]
 }
-set tap_entries [lmap entry $tap_entries {lreplace $entry 2 2 $tap_floor}]
-set changes [repad_clock_arrivals $tap_entries $pad_buffer 23.0]
-set tap_means [lmap entry $tap_entries {uplevel #0 [lindex $entry 1]}]
-puts [format "Clock balance: %d pad changes put %d taps at %.1f to %.1f ps (target %.1f ps)" $changes \
-  [llength $tap_entries] [tcl::mathfunc::min {*}$tap_means] [tcl::mathfunc::max {*}$tap_means] $tap_floor]
+balance_taps
 
 # Place new pads at the buffer that now drives the pin
 proc driver_place {iterm} {
@@ -28,36 +31,9 @@ proc driver_place {iterm} {
   return [lmap value [[$driver getInst] getLocation] {microns $value}]
 }
 
-# Delay or advance the register tree so that the slowest partition line, without its pads, leaves room to reach its
-# partition early enough
-set latency_file [open $partition_dir/clock_latency.txt]
-set partition_latency [dict get [read $latency_file] slow]
-close $latency_file
-set partition_pins [lmap inst [instances_of decoder] {$inst findITerm clk}]
-set line_floor [tcl::mathfunc::max {*}[lmap iterm $partition_pins {
-  expr {[late_arrival $iterm] - [pad_chain_delay $iterm clk_pad_[[$iterm getInst] getName]]}
-}]]
-set register_target [expr {$line_floor + $partition_latency + $line_room_ps}]
-set head_pin [[$block findInst clk_register_head] findITerm A]
-set entry [list $head_pin {mean_clock_arrival clk slow} $register_target clk_register_delay {*}[driver_place $head_pin]]
-repad_clock_arrivals [list $entry] $pad_buffer 25.0
-set register_arrival [mean_clock_arrival clk slow]
-puts [format "Clock balance: registers at %.1f ps (target %.1f ps, slowest line %.1f ps, partition latency %.1f ps)" \
-  $register_arrival $register_target $line_floor $partition_latency]
-
-# Pad or unpad each line so that its partition's registers are clocked with the top's
-set line_target [expr {$register_arrival - $partition_latency}]
-set line_entries [lmap iterm $partition_pins {
-  list $iterm [list late_arrival $iterm] $line_target clk_pad_[[$iterm getInst] getName] {*}[driver_place $iterm]
-}]
-repad_clock_arrivals $line_entries $pad_buffer 35.0
-foreach iterm $partition_pins {
-  puts [format "Clock balance: %s clock pin at %.1f ps (target %.1f ps)" [[$iterm getInst] getName] \
-    [late_arrival $iterm] $line_target]
-}
-
-# Keep each SRAM ahead of the registers by its lead
-set sram_target [expr {$register_arrival - $sram_clock_lead_ps}]
+# Keep each SRAM ahead of the registers by its lead. The register tree's delay is set below, after the SRAMs, since
+# the SRAM pins that move up the tree load its nets and made the registers 40 ps later than balanced.
+set sram_target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead_ps}]
 set sram_entries {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -122,3 +98,33 @@ repad_clock_arrivals $ring_entries $pad_buffer 23.0
 puts [format "Clock balance: ring clock branches at %s ps (target %.1f ps)" \
   [join [lmap entry $ring_entries {format %.1f [uplevel #0 [lindex $entry 1]]}] ", "] $ring_floor]
 
+# Pad the taps again under the SRAMs' new loads
+balance_taps
+
+# Delay or advance the register tree so that the slowest partition line, without its pads, leaves room to reach its
+# partition early enough
+set latency_file [open $partition_dir/clock_latency.txt]
+set partition_latency [dict get [read $latency_file] slow]
+close $latency_file
+set partition_pins [lmap inst [instances_of decoder] {$inst findITerm clk}]
+set line_floor [tcl::mathfunc::max {*}[lmap iterm $partition_pins {
+  expr {[late_arrival $iterm] - [pad_chain_delay $iterm clk_pad_[[$iterm getInst] getName]]}
+}]]
+set register_target [expr {$line_floor + $partition_latency + $line_room_ps}]
+set head_pin [[$block findInst clk_register_head] findITerm A]
+set entry [list $head_pin {mean_clock_arrival clk slow} $register_target clk_register_delay {*}[driver_place $head_pin]]
+repad_clock_arrivals [list $entry] $pad_buffer 25.0
+set register_arrival [mean_clock_arrival clk slow]
+puts [format "Clock balance: registers at %.1f ps (target %.1f ps, slowest line %.1f ps, partition latency %.1f ps)" \
+  $register_arrival $register_target $line_floor $partition_latency]
+
+# Pad or unpad each line so that its partition's registers are clocked with the top's
+set line_target [expr {$register_arrival - $partition_latency}]
+set line_entries [lmap iterm $partition_pins {
+  list $iterm [list late_arrival $iterm] $line_target clk_pad_[[$iterm getInst] getName] {*}[driver_place $iterm]
+}]
+repad_clock_arrivals $line_entries $pad_buffer 35.0
+foreach iterm $partition_pins {
+  puts [format "Clock balance: %s clock pin at %.1f ps (target %.1f ps)" [[$iterm getInst] getName] \
+    [late_arrival $iterm] $line_target]
+}
