@@ -31,8 +31,8 @@ proc driver_place {iterm} {
   return [lmap value [[$driver getInst] getLocation] {microns $value}]
 }
 
-# Keep each SRAM ahead of the registers by its lead. The register tree's delay is set below, after the SRAMs, since
-# the SRAM pins that move up the tree load its nets and made the registers 40 ps later than balanced.
+# Keep each SRAM ahead of the registers by its lead, before the register tree's delay is set below, since the SRAM
+# pins that move up the tree load its nets
 set sram_target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead_ps}]
 set sram_entries {}
 foreach inst [$block getInsts] {
@@ -101,6 +101,20 @@ puts [format "Clock balance: ring clock branches at %s ps (target %.1f ps)" \
 # Pad the taps again under the SRAMs' new loads
 balance_taps
 
+# Mean late clock arrival at the top's own registers, the measure that the partition pins are timed in. The
+# midway mean that port budgets use sat 42 ps below it, which left the partitions' registers that much early.
+proc late_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
 # Delay or advance the register tree so that the slowest partition line, without its pads, leaves room to reach its
 # partition early enough
 set latency_file [open $partition_dir/clock_latency.txt]
@@ -112,9 +126,9 @@ set line_floor [tcl::mathfunc::max {*}[lmap iterm $partition_pins {
 }]]
 set register_target [expr {$line_floor + $partition_latency + $line_room_ps}]
 set head_pin [[$block findInst clk_register_head] findITerm A]
-set entry [list $head_pin {mean_clock_arrival clk slow} $register_target clk_register_delay {*}[driver_place $head_pin]]
+set entry [list $head_pin late_register_mean $register_target clk_register_delay {*}[driver_place $head_pin]]
 repad_clock_arrivals [list $entry] $pad_buffer 25.0
-set register_arrival [mean_clock_arrival clk slow]
+set register_arrival [late_register_mean]
 puts [format "Clock balance: registers at %.1f ps (target %.1f ps, slowest line %.1f ps, partition latency %.1f ps)" \
   $register_arrival $register_target $line_floor $partition_latency]
 
