@@ -282,10 +282,11 @@ over the partitions where the legalizer cannot reach rows (DPL-0036).
 7. Give every data net of more than 48 loads a buffer tree by place: its
    loads are halved along the wider side until each group has at most 16,
    a buffer stands at each group's centre, and the buffers are grouped by
-   eight in the same way up to the driver. Slew repair on its own buffers
-   such a net as one chain along its route, and lane 2's read select crossed
-   ten buffers in series (320 ps) in run ``highland_a-route-2``. The trees
-   also serve the resets and the scan enable.
+   eight in the same way up to the driver, each branch at the point of its
+   loads' box nearest the driver. Slew repair on its own buffers such a net
+   as one chain along its route, and lane 2's read select crossed ten
+   buffers in series (320 ps) in run ``highland_a-route-2``. The trees also
+   serve the resets and the scan enable.
 
 The core reset is registered seven times from its synchronizer: once for the
 west column (``core_reset_west_reg``), once for the east column
@@ -350,13 +351,21 @@ parasitics missed the routed arrivals by 1 to 51 ps, unevenly between the two
 halves of the tree, so they cannot serve for a balance. The ECO stage
 therefore balances the structure again on the extracted layout before its
 repairs (``flow/highland/clock_balance.tcl``): every tap is padded or
-unpadded to the latest tap without its pads, the register tree's delay is set
-so that the slowest line can still reach its partition, each line is padded
-or unpadded to the registers' arrival less the partition's latency, and each
-SRAM to 80 ps before the registers. An SRAM that stays late with no pad left
-is hung one buffer higher up the distribution tree. On the final database of
-``highland_a-route-1`` that put the taps at 617 to 647 ps, the partition pins
-within 8 ps of their target and the SRAMs at 461 to 497 ps.
+unpadded to the latest tap without its pads, each SRAM to 80 ps before the
+registers, and the taps once more under the SRAMs' new loads. An SRAM that
+stays late with no pad left is hung one buffer higher up the distribution
+tree, but only onto a buffer within 30 um, since the higher net then carries
+a branch that the balance does not time. Last, the register tree's delay is
+set so that the slowest line can still reach its partition, and each line is
+padded or unpadded to the registers' arrival less the partition's latency.
+Both are measured by the late arrival, in which the partition's latency is
+given; the midway mean that port budgets use is 42 ps lower on the top.
+Clock nets that the balance leaves unchanged keep their wires when the ECO
+stage routes the design again, since a complete reroute undid the balance
+(revision B's taps came out 718 to 838 ps in run ``highland_b-route-2``).
+On the final database of ``highland_a-route-2``, the ECO stage with kept
+wires gave a register skew of 38.6 ps (76.0 ps before) and a ring clock
+skew of 11.1 ps (85.8 ps), see run ``highland_a-route-3``.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -463,6 +472,12 @@ parasitics, routes every signal net again from fresh global routes, repairs
 slew and hold once more on those global routes, and then routes in detail.
 ``decoder_a`` (run ``decoder-eco-3``) and ``decoder_b`` (run
 ``decoder_b-eco-4``) pass ``signoff run``.
+
+Run ``highland_a-route-3`` took both tops through the buffer trees and the
+reworked clock balance. Its global routes were much slower and their repairs
+weaker (A: -68.2 ps setup and -78.9 ps hold; B: -193.4 ps and -71.0 ps), so
+B stopped after global routing and no sign-off was run on it. The
+figures below remain those of run ``highland_a-route-2``.
 
 The tops were run from the frozen RTL in run ``highland_a-route-2``. In
 ``highland_a`` hold, the clocks' port registers, the IR drop (0.58%), LVS

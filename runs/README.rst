@@ -32,6 +32,8 @@ decoder_b-eco-4       5d87e90  sign-off        +5.1      0        +2.0    0     
 highland_a-route-2    3dfb7f5  sign-off        -40.0     -3,045   +3.4    0         0       2,788
 highland_b-route-2    925cbd1  sign-off        -47.9     -923     +1.0    0         0       2,861
 highland_b-route-1    0b1a282  final stage     -235.9    -10,560  -16.0   0         -       2,748
+highland_a-route-3    b41f08c  final stage     -132.7    -391.5   -78.3   0         -       2,817
+highland_b-route-3    b41f08c  global route    -193.4    -2,869   -71.0   2         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -50,3 +52,4 @@ Records:
 * :doc:`highland_a-route-1`, which also covers highland_b-route-1
 * :doc:`decoder_b-eco-4`
 * :doc:`highland_a-route-2`, which also covers highland_b-route-2
+* :doc:`highland_a-route-3`, which also covers highland_b-route-3

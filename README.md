@@ -47,11 +47,16 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Channels between partitions | at most 10 um | 3.24 um | highland_a-route-2 |
 | Global routing overflow, tops | none | 0 in both revisions | highland_a-route-2 |
 | Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_b-eco-4, 5d87e90 |
-| Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out; top 27 of 30 and 19 of 20 in control logic, one survivor (a lane's reset copy) unobservable by reasoning and three not yet examined | decoder_b-eco-4; decoder_a-mutants-1, 53f52e5; highland_a-route-2 |
+| Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out; top 28 of 30 and 19 of 20 in control logic: the snapshot hold gate's enable is now caught by the ring test's core resets during a snapshot, and the three survivors are shown by reasoning only: a lane's reset copy stuck at 0 and the snapshot's capture enable inverted cannot be seen at the ports (the specification does not fix the cycle of the copy within a snapshot), and the check memory's `staged_first` load condition inverted holds the same value in every active layer (a scratch comparison over the 12 bench runs found no difference in an active layer) | decoder_b-eco-4; decoder_a-mutants-1, 53f52e5; CI run of ba3f403 |
 | Coverage | as the command requires | top (every module) lines 99.9%, branches 99.4%; `decoder_b` 99.8% and 99.4% | highland_a-route-2; decoder_b-eco-4 |
 
 Every figure of the tops comes from their ECO stage's databases, GDS and
-netlists, through `signoff run` and the project's scripts. `decoder_a`'s
+netlists of run highland_a-route-2, through `signoff run` and the project's
+scripts. The later run highland_a-route-3 (buffer trees on the wide nets,
+clock wires kept through the ECO stage's reroute, the clock balance on the
+late arrival) did not reach sign-off: its global routes left A at -68.2 ps
+setup and -78.9 ps hold and B at -193.4 ps and -71.0 ps, and its record
+gives the causes and the next steps. `decoder_a`'s
 database is the one of run decoder-eco-3 (ECO stage of 910b4e8); the ECO
 stage has changed since (a wider slew margin and the fixes for the top) and
 has not been run on it again.
