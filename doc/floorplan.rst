@@ -475,8 +475,8 @@ slew and hold once more on those global routes, and then routes in detail.
 
 Run ``highland_a-route-3`` took both tops through the buffer trees and the
 reworked clock balance. Its global routes were much slower and their repairs
-weaker (A: -68.2 ps setup and -78.9 ps hold; B: -193.4 ps and -71.0 ps), so
-B stopped after global routing and no sign-off was run on it. The
+weaker (A: -68.2 ps setup and -78.9 ps hold; B: -193.4 ps and -71.0 ps),
+its detailed routes converged slowly, and it was stopped before sign-off. The
 figures below remain those of run ``highland_a-route-2``.
 
 The tops were run from the frozen RTL in run ``highland_a-route-2``. In

@@ -1,7 +1,7 @@
 highland_a-route-3
 ==================
 
-Both tops from placement to the ECO stage with the frozen RTL's netlist and
+Both tops from placement towards the ECO stage with the frozen RTL's netlist and
 the changes below, six threads a level. This record also covers
 ``highland_b-route-3``.
 
@@ -82,8 +82,12 @@ Placement, setup              -49.4 ps              -24.5 ps
 Clock tree, setup / hold      +19.1 / +2.3 ps       +19.7 / +9.3 ps
 Global route, setup / hold    -68.2 / -78.9 ps      -193.4 / -71.0 ps
 Global route, run time        52 min                128 min
-Detailed route                0 violations, 44 min  not run
+Detailed route                0 violations, 44 min  87 violations after 16
+                                                    passes, 72 min, stopped
 Final stage, setup / hold     -132.7 / -78.3 ps     not run
+ECO stage, detailed route     1,201 violations      not run
+                              after 13 passes,
+                              100 min, stopped
 ============================  ====================  ====================
 
 The worst placed paths of both revisions are now scan outputs at ideal
@@ -110,8 +114,21 @@ stage ended at -3.8 / +11.1 ps. The worst paths after it:
   through the input's buffer tree.
 * B: ``u_decoder1`` to ``gen_lane[1].u_dec_pipe`` registers, hold -71.0 ps.
 
-Revision B was stopped after global routing, since neither setup nor hold
-was near enough to route in detail.
+Neither setup nor hold was near enough after global routing to route in
+detail, and both detailed routes converged far more slowly than in
+``highland_a-route-2`` (violations after each pass)::
+
+    A, droute stage:  22459 6712 5289 1055 468 124 64 29 15 12 4 4 0
+    B, droute stage:  23931 7871 5923 1880 1231 909 707 619 492 447 198 180 179 112 112 87
+    A, ECO stage:     27118 7253 5218 3633 3039 2537 2240 2126 1992 1939 1452 1269 1201
+    route-2, A, ECO:  19367 5877 4467 657 132 22 16 16 0
+
+The last pass of A's ECO stage left mostly spacing and end-of-line markers
+on M2 to M4 (``Metal Spacing`` 44, 84 and 19, ``EOL`` 52, 24 and 16). Both
+runs were stopped, since neither could end within the working time; the
+ECO stage's routing on this database is not judged, and whether the kept
+clock wires add to its markers was not separated from the denser global
+routes.
 
 Clock balance measure
 ---------------------
@@ -131,8 +148,10 @@ What was not done, and what comes next
 --------------------------------------
 
 The databases of ``highland_a-route-2`` and ``highland_b-route-2`` stay the
-best routed results, and their figures stand in the pending list. No
-sign-off run was made on this run's databases. The next run needs:
+best routed results, and their figures stand in the pending list, but the
+build folders now hold this run's earlier stages: ``make`` rebuilds them from
+the committed flow. No sign-off run was made on this run's databases. The
+next run needs:
 
 * a global route that the repairs can work with: the first route without
   overflow (the router suggests a layer adjustment of 11 to 12% in place of
