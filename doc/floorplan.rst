@@ -279,14 +279,6 @@ over the partitions where the legalizer cannot reach rows (DPL-0036).
 6. Split scan enable at its port into a branch for the ring clock's registers
    and one for the rest, since the flow's mode bounds the ring registers'
    enable to one core period.
-7. Give every data net of more than 48 loads a buffer tree by place: its
-   loads are halved along the wider side until each group has at most 16,
-   a buffer stands at each group's centre, and the buffers are grouped by
-   eight in the same way up to the driver, each branch at the point of its
-   loads' box nearest the driver. Slew repair on its own buffers such a net
-   as one chain along its route, and lane 2's read select crossed ten
-   buffers in series (320 ps) in run ``highland_a-route-2``. The trees also
-   serve the resets and the scan enable.
 
 The core reset is registered seven times from its synchronizer: once for the
 west column (``core_reset_west_reg``), once for the east column
@@ -473,10 +465,12 @@ slew and hold once more on those global routes, and then routes in detail.
 ``decoder_a`` (run ``decoder-eco-3``) and ``decoder_b`` (run
 ``decoder_b-eco-4``) pass ``signoff run``.
 
-Run ``highland_a-route-3`` took both tops through the buffer trees and the
-reworked clock balance. Its global routes were much slower and their repairs
-weaker (A: -68.2 ps setup and -78.9 ps hold; B: -193.4 ps and -71.0 ps),
-its detailed routes converged slowly, and it was stopped before sign-off. The
+Run ``highland_a-route-3`` took both tops through buffer trees on the
+wide nets and the reworked clock balance. Its global routes were much
+slower and their repairs weaker (A: -68.2 ps setup and -78.9 ps hold; B:
+-193.4 ps and -71.0 ps), its detailed routes converged slowly, and it was
+stopped before sign-off. The trees and the congestion allowance that they
+needed were taken out of the flow again; the clock balance's changes stay. The
 figures below remain those of run ``highland_a-route-2``.
 
 The tops were run from the frozen RTL in run ``highland_a-route-2``. In

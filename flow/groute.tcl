@@ -4,19 +4,18 @@ source flow/lib/load.tcl
 load_design $build_dir/4_cts.odb 1
 set_flow_routing
 
-# Route globally, letting the last overflows through to the detailed router where the level allows it
-set congestion [expr {[info exists allow_route_congestion] && $allow_route_congestion ? "-allow_congestion" : ""}]
+# Route globally
 global_route -guide_file $build_dir/5_1_route.guide -congestion_iterations 30 \
-  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose {*}$congestion
+  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # Repair on the routed estimate, and route the changed nets again
 estimate_parasitics -global_routing
-global_route -start_incremental {*}$congestion
+global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_legal_placement
-global_route -end_incremental {*}$congestion
+global_route -end_incremental
 global_connect
 check_supplies
 

@@ -144,6 +144,19 @@ puts the top's registers at 593.6 ps late and the four partition pins at
 land within the 25 ps pad step of the top's. This was run only as far as the
 balance itself: the ECO stage of this run had started with commit ba3f403.
 
+Trees taken out again
+---------------------
+
+Global routing is where an idea is judged, and there the trees made both
+revisions far worse than ``highland_a-route-2`` (A -68.2 / -78.9 ps against
+-3.8 / +11.1 ps) and needed congestion allowed through the repairs'
+incremental routes. The trees and that allowance are taken out of the flow
+again, so that ``make`` rebuilds the flow of the best databases; the ECO
+stage's kept clock wires and the balance's changes stay, since the trial
+above shows them on a routed top. Whether the trees themselves crowd the
+strip, or the congestion allowance slows and weakens the repairs, was not
+separated.
+
 What was not done, and what comes next
 --------------------------------------
 
@@ -153,10 +166,11 @@ build folders now hold this run's earlier stages: ``make`` rebuilds them from
 the committed flow. No sign-off run was made on this run's databases. The
 next run needs:
 
-* a global route that the repairs can work with: the first route without
-  overflow (the router suggests a layer adjustment of 11 to 12% in place of
-  15%), so that setup and hold repair can run their incremental routes
-  without congestion allowed;
+* for lane 2's read select (-40.0 ps in route-2), a buffer tree on that net
+  alone, judged at global routing, with the first route free of overflow
+  (the router suggests a layer adjustment of 11 to 12% in place of 15%) so
+  that setup and hold repair run their incremental routes without
+  congestion allowed;
 * the ``pma_flag`` registers placed beside their pins on the north edge
   rather than in the south strip;
 * the scan ports along the south edge under their partitions' scan pins, so

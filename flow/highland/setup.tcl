@@ -73,10 +73,6 @@ set clock_min_layer M4
 # Keep a smaller reserve of tracks for detailed routing than the partition, since the top's cells fill only about
 # 40% of its rows and its overflows came from single hot spots, not from overall demand
 set layer_adjustment 0.15
-# Let global routing pass its last overflows to the detailed router, since the south strip runs out of horizontal
-# tracks at a few points (36 overflows in revision B once the wide nets were buffered as trees) and the detailed
-# router clears them
-set allow_route_congestion 1
 
 # Clock tree: registers hang on taps of a grid, SRAMs are clocked this far ahead of the registers' mean arrival at
 # SS, and each partition's clock pin is fed by its own line of buffers, reaching the pin by the registers' arrival

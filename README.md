@@ -55,8 +55,9 @@ netlists of run highland_a-route-2, through `signoff run` and the project's
 scripts. The later run highland_a-route-3 (buffer trees on the wide nets,
 clock wires kept through the ECO stage's reroute, the clock balance on the
 late arrival) did not reach sign-off: its global routes left A at -68.2 ps
-setup and -78.9 ps hold and B at -193.4 ps and -71.0 ps, and its record
-gives the causes and the next steps. `decoder_a`'s
+setup and -78.9 ps hold and B at -193.4 ps and -71.0 ps, its detailed
+routes converged slowly and were stopped, and the buffer trees were taken
+out of the flow again. Its record gives the causes and the next steps. `decoder_a`'s
 database is the one of run decoder-eco-3 (ECO stage of 910b4e8); the ECO
 stage has changed since (a wider slew margin and the fixes for the top) and
 has not been run on it again.
