@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_decode_cycles"
 max = 1200
+
+# Outline at 55% utilization of the frozen netlist's routed cell and macro area, at revision A's width
+[[goal]]
+figure = "die_area_um2"
+max = 21110

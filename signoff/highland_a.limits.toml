@@ -91,3 +91,8 @@ max = 1200
 [[goal]]
 figure = "bench_frame_interval_cycles"
 max = 300
+
+# Outline at 50% utilization of the top's routed cell and macro area, partitions at 51%, about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 108000

@@ -91,3 +91,8 @@ max = 1200
 [[goal]]
 figure = "bench_frame_interval_cycles"
 max = 300
+
+# Outline at 54% utilization of the top's routed cell and macro area, partitions at 55%, at revision A's width
+[[goal]]
+figure = "die_area_um2"
+max = 100880
