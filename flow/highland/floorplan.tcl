@@ -75,14 +75,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set strip_cells [expr {$strip_flop_area * $cell_area / $flop_area * (1 + $growth)}]
 
-# Give each column's logic room beside its macro stack, at the strip's fill over revision B's column height, with the
-# hold room on top for the SRAM inputs' hold buffers; with the larger of the two alone, global routing overflowed M6
-# and the vertical layers beside the reorder buffers' pins
+# Give each column's logic, as routed in the last full run, room at the placement boxes' fill: above its macro
+# stack in revision B's height first, and the rest beside the stack, behind the hold room for the SRAM inputs. Sized
+# from the synthesized registers instead, the columns came out at 19% (west) and 30% (east) fill and left the top
+# under its utilization.
 set column_height [expr {$partition_height - $partition_cut}]
+set stacks [dict create \
+  west [list [expr {2 * $slot_width + $slot_channel + $macro_halo}] [expr {3 * $slot_height + 2 * $slot_gap}]] \
+  east [list [expr {$reorder_width + $macro_halo}] [expr {4 * $reorder_height + 3 * $slot_gap}]]]
 set column_room {}
 foreach side {west east} {
-  set cells [expr {[dict get $column_flop_area $side] * $cell_area / $flop_area * (1 + $growth)}]
-  dict set column_room $side [expr {$hold_room + $cells / ($strip_fill * $column_height)}]
+  lassign [dict get $stacks $side] stack_width stack_height
+  set above [expr {$stack_width * ($column_height - $stack_height)}]
+  set beside [expr {max(0.0, [dict get $column_logic $side] / $column_fill - $above)}]
+  dict set column_room $side [expr {$hold_room + $beside / $column_height}]
 }
 set west_width [snap_up [expr {2 * $slot_width + $slot_channel + $macro_halo + [dict get $column_room west]}] $site_width]
 set east_width [snap_up [expr {$reorder_width + $macro_halo + [dict get $column_room east]}] $site_width]
@@ -202,8 +208,8 @@ foreach master $macros {
   }
 }
 
-# Put the streams on the west and east edges below revision B's north edge, the ring, clocks and scan
-# in the middle of the south edge, and the flags in the middle of the north edge
+# Put the streams on the west and east edges below revision B's north edge, the ring, clocks and the top's own scan
+# ports in the middle of the south edge, and the flags on the north edge
 if {$revision eq "a"} {
   set side_high [expr {$core_bottom + $height_b - 2.0}]
   set west_low [expr {[tcl::mathfunc::max {*}[lmap inst $slots {microns [[$inst getBBox] yMax]}]] + $slot_gap}]
@@ -214,9 +220,39 @@ if {$revision eq "a"} {
   # edge and the wires to pins behind them overflowed M6 across the east end
   set_io_pin_constraint -region left:${west_low}-$side_high -pin_names [get_ports llr_*]
   set_io_pin_constraint -region right:${east_low}-$side_high -pin_names [get_ports dec_*]
-  set_io_pin_constraint -region bottom:[expr {$middle - 40}]-[expr {$middle + 40}] \
-    -pin_names [get_ports {clk rst_n ring_* scan_*}]
-  set_io_pin_constraint -region top:[expr {$middle - 10}]-[expr {$middle + 10}] -pin_names [get_ports pma_flag*]
+
+  # Put each partition's scan ports under its scan pins, since in the functional mode a chain's output has only the
+  # port budget to reach the pin (a partition's scan output at the far end failed it by 130 ps)
+  set partition_scan_ports {}
+  foreach partition $partitions {
+    set names {}
+    set xs {}
+    foreach iterm [$partition getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match scan_in* $pin] && ![string match scan_out* $pin]} continue
+      foreach bterm [[$iterm getNet] getBTerms] { lappend names [$bterm getName] }
+      lappend xs [microns [lindex [$iterm getAvgXY] 1]]
+    }
+    if {[llength $names] != [llength $xs]} {
+      error "scan pins of [$partition getName] do not all reach a port"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set_io_pin_constraint -region bottom:[expr {$x - 10}]-[expr {$x + 10}] -pin_names [get_ports $names]
+    lappend partition_scan_ports {*}$names
+  }
+  set middle_ports [lmap port [get_ports {clk rst_n ring_* scan_*}] {
+    expr {[get_full_name $port] in $partition_scan_ports ? [continue] : $port}
+  }]
+  set_io_pin_constraint -region bottom:[expr {$middle - 40}]-[expr {$middle + 40}] -pin_names $middle_ports
+
+  # Put the flags over the channel nearest the die's middle, whose north end holds their registers
+  set flag_x inf
+  for {set index 1} {$index < $partition_count} {incr index} {
+    set x [expr {$core_left + $west_width + $index * ($partition_width + $channel) - $channel / 2}]
+    if {abs($x - $middle) < abs($flag_x - $middle)} { set flag_x $x }
+  }
+  set_io_pin_constraint -region top:[expr {$flag_x - $channel / 2}]-[expr {$flag_x + $channel / 2}] \
+    -pin_names [get_ports pma_flag*]
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 }
 

@@ -100,7 +100,8 @@ set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box xMin}]]
 set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box xMax}]]
 set strip_top [expr {[tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMin}]] - [dbu $partition_halo]}]
 set boxes {}
-set areas {west {} east {} strip {}}
+set areas {west {} east {} strip {} north {}}
+set channel_boxes {}
 foreach box [free_boxes] {
   lassign $box x1 y1 x2 y2
   if {$x2 <= $west_edge} {
@@ -110,15 +111,39 @@ foreach box [free_boxes] {
   } elseif {$y1 < $strip_top} {
     dict lappend areas strip [llength $boxes]
   } else {
+    lappend channel_boxes $box
     continue
   }
   lappend boxes $box
 }
+
+# Give the flag registers the north end of the channel under their pins, so that they drive the north edge directly
+set flag_xs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match pma_flag* [$bterm getName]]} { lappend flag_xs [lindex [$bterm getFirstPinLocation] 1] }
+}
+set flag_x [expr {[tcl::mathop::+ {*}$flag_xs] / [llength $flag_xs]}]
+set nearest {}
+set nearest_distance inf
+foreach box $channel_boxes {
+  lassign $box x1 y1 x2 y2
+  set distance [expr {abs(($x1 + $x2) / 2.0 - $flag_x)}]
+  if {$distance < $nearest_distance} {
+    set nearest $box
+    set nearest_distance $distance
+  }
+}
+if {$nearest_distance > [dbu 10.0]} {
+  error "no channel lies under the flag pins at [microns $flag_x] um"
+}
+lassign $nearest x1 y1 x2 y2
+dict lappend areas north [llength $boxes]
+lappend boxes [list $x1 [expr {$y2 - [dbu $north_box_height]}] $x2 $y2]
 set room [box_room $boxes [expr {$place_density - 0.15}]]
 
-# Move the registers of the input logic into the west column, those of the output logic into the east column and
-# the rest into the strip
-set registers {west {} east {} strip {}}
+# Move the registers of the input logic into the west column, those of the output logic into the east column, the
+# flags to the north end of their channel and the rest into the strip
+set registers {west {} east {} strip {} north {}}
 foreach inst [movable_cells] {
   set name [$inst getName]
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -127,6 +152,9 @@ foreach inst [movable_cells] {
     foreach pattern [dict get $column_registers $side] {
       if {[string match $pattern $name]} { set area $side }
     }
+  }
+  foreach pattern $north_registers {
+    if {[string match $pattern $name]} { set area north }
   }
   dict lappend registers $area $inst
 }
@@ -217,15 +245,41 @@ foreach fence $fences {
   release_fence $fence
 }
 
-# Split scan enable at the port into a branch for the ring clock's registers and one for the rest, since the flow's
-# mode bounds the ring registers' enable to one core period where the others have ten
+# Distribute scan enable from a buffer at its port to one branch for each region: the two columns, the strip under
+# each partition with the partition's own pin, and the flags' channel end. The ring clock's registers get a branch
+# of their own, since the flow's mode bounds their enable to one core period where the others have ten. Left to
+# repair, the port's net reached the snapshot's clock gates at 416 ps of slew.
 set ring_enables [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SE"]
-set core_enables {}
+set pitch [expr {($east_edge - $west_edge) / double([llength $partition_boxes])}]
+set branches {}
 foreach pin [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] {
-  if {$pin ni $ring_enables} { lappend core_enables $pin }
+  if {$pin in $ring_enables} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {$x < $west_edge} {
+    set region west
+  } elseif {$x > $east_edge} {
+    set region east
+  } elseif {$y > $strip_top + [dbu 2.0]} {
+    set region north
+  } else {
+    set region strip[expr {min([llength $partition_boxes] - 1, int(($x - $west_edge) / $pitch))}]
+  }
+  dict lappend branches $region $pin
+}
+set branch_inputs {}
+dict for {region pins} $branches {
+  set xs [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
+  set centre [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $pins -location $centre \
+    -buffer_name scan_en_$region -net_name scan_en_$region
+  set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  lappend branch_inputs [get_pins [[$driver getInst] getName]/A]
+  puts "Placement: scan enable branch $region drives [llength $pins] pins"
 }
 set port [lrange [[[ord::get_db_block] findBTerm scan_en] getFirstPinLocation] 1 2]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $core_enables \
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $branch_inputs \
   -location [lmap value $port {microns $value}] -buffer_name core_scan_en_buffer -net_name core_scan_en
 set xs [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
 set ys [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]

@@ -30,10 +30,17 @@ set utilization 0.50
 set growth 0.46
 set core_margin 1.08
 set strip_fill 0.40
+
+# Routed cell area in um2 of each column's logic (run highland_a-route-2), placed at the fill that the placement
+# boxes give their cells
+set column_logic {west 580 east 394}
+set column_fill 0.45
 set column_registers {
   west {u_framer.* u_frame_store.* gen_lane*.u_reader.* llr_ready_reg short_flags* core_reset_west_reg}
   east {gen_lane*.u_reorder.* u_output.* dec_* core_reset_east_reg}
 }
+set north_registers {pma_flag*}
+set north_box_height 20.0
 set channel_min 3.24
 set channel_max 10.0
 set slot_gap 5.0
