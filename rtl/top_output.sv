@@ -123,36 +123,46 @@ module top_output (
   assign pop = dec_valid & dec_ready;
   assign advance = pop | ~dec_valid;
 
+  // Clear only the valid flags on the port reset, a cycle ahead of the area's copy, to keep the synchronizer's
+  // output off the 160 data flops across the die. The data may take one more word in that cycle, with dec_valid low.
   always_ff @(posedge clk) begin
     if (port_reset) begin
       dec_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (advance) begin
+      if (second_valid) begin
+        dec_valid <= 1'b1;
+        second_valid <= stage2_valid;
+      end else begin
+        dec_valid <= stage2_valid;
+      end
+    end else if (stage2_valid) begin
+      second_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       dec_data <= 64'd0;
       dec_last <= 1'b0;
       dec_status <= 16'd0;
-      second_valid <= 1'b0;
       second_data <= 64'd0;
       second_last <= 1'b0;
       second_status <= 16'd0;
     end else if (advance) begin
       if (second_valid) begin
-        dec_valid <= 1'b1;
         dec_data <= second_data;
         dec_last <= second_last;
         dec_status <= second_status;
-        second_valid <= stage2_valid;
         second_data <= selected;
         second_last <= stage2_last;
         second_status <= stage2_status;
-      end else begin
-        dec_valid <= stage2_valid;
-        if (stage2_valid) begin
-          dec_data <= selected;
-          dec_last <= stage2_last;
-          dec_status <= stage2_status;
-        end
+      end else if (stage2_valid) begin
+        dec_data <= selected;
+        dec_last <= stage2_last;
+        dec_status <= stage2_status;
       end
     end else if (stage2_valid) begin
-      second_valid <= 1'b1;
       second_data <= selected;
       second_last <= stage2_last;
       second_status <= stage2_status;

@@ -35,8 +35,8 @@ module top_reset_sync (
 
   assign ring_reset = ~ring_rst_n_sync;
 
-  // Reset the port flops one cycle ahead of the rest, so that no port takes a transfer while the logic behind it
-  // is in reset.
+  // Reset the ports' valid flags one cycle ahead of the rest, so that no port takes a transfer while the logic
+  // behind it is in reset.
   assign core_port_reset = ~core_rst_n_sync;
 
   // Register the core reset once for each area that it serves, so that no copy's net runs the length of the die.

@@ -52,10 +52,11 @@ module top_slot_reader #(
   logic       stage1_zero;
   logic [2:0] stage1_sat;
   logic [2:0] stage1_slot;
+  logic [5:0] stage1_select;
   logic       stage2_valid;
-  logic       stage2_zero;
   logic [2:0] stage2_sat;
-  logic [2:0] stage2_slot;
+  logic [5:0] stage2_select_low;
+  logic [5:0] stage2_select_high;
   logic [63:0] selected;
 
   // Copy the slot's state each cycle to keep the 6-to-1 select off the decision path.
@@ -146,25 +147,40 @@ module top_slot_reader #(
     stage1_zero <= ~below;
     stage1_sat <= saturation_copy;
     stage1_slot <= slot;
-    stage2_zero <= stage1_zero;
     stage2_sat <= stage1_sat;
-    stage2_slot <= stage1_slot;
+  end
+
+  // decode the slot one stage early, with a word past the end selecting none
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      stage1_select[s] = (stage1_slot == 3'(s)) & ~stage1_zero;
+    end
+  end
+
+  // Register the select once for each half of every slot's bus, so that no select flop drives more than 32 gates.
+  // The copies are equal, and keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage2_select_low <= stage1_select;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage2_select_high <= stage1_select;
   end
 
   // select this reader's slot
   always_comb begin
     selected = 64'd0;
     for (int s = 0; s < 6; s++) begin
-      if (stage2_slot == 3'(s)) begin
-        selected = selected | read_data[s];
-      end
+      selected = selected | (read_data[s] & {{32{stage2_select_high[s]}}, {32{stage2_select_low[s]}}});
     end
   end
 
   // Load only real words, so that the bus to the decoder stays quiet between them.
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
-      llr_data <= stage2_zero ? 64'd0 : selected;
+      llr_data <= selected;
       llr_sat <= stage2_sat;
     end
   end

@@ -66,8 +66,32 @@ has not been run on it again.
 
 The RTL is frozen at commit 5d87e90, whose last change registers the core
 reset once for each area of the die. From that commit on, CI also runs
-coverage on the top, which holds every module (lines 99.9%, branches 99.4%),
-and any later change to the design is made as an ECO on the routed database.
+coverage on the top, which holds every module (lines 99.9%, branches 99.4%).
+
+Two changes to the top's RTL were made after the freeze, each for a setup
+miss of a routed top whose cause lay in the RTL's structure, so that no ECO
+on the database could remove it:
+
+* Slot reader select (`rtl/top_slot_reader.sv`). In run highland_a-route-2
+  the worst path (-40.0 ps at SS) was lane 2's read-multiplexer select, a
+  3-bit slot register whose decode had 384 loads and reached them through
+  ten repair buffers in series. Each reader now decodes its slot one stage
+  earlier and registers the select once for each half of every slot's bus,
+  kept apart through synthesis, so that no select register drives more than
+  32 gates (24 select registers in all, since each lane reads three slots).
+* Port reset (`rtl/top_output.sv`). In run highland_b-route-2 the port
+  reset missed setup by -47.9 ps on its way from the core reset
+  synchronizer at the south edge to about 160 output registers in the east
+  column. It now clears only the two valid flags of the decoded output, and
+  the data registers take the east column's registered reset copy. At the
+  ports only one thing changes: during a core reset `dec_data`, `dec_last`
+  and `dec_status` clear one cycle after `dec_valid` and may show one more
+  word while `dec_valid` is low.
+
+The bench, coverage (lines 99.9%, branches 99.4%) and mutants (28 of 30 and
+19 of 20, the same three survivors) were run again on the changed RTL, and a
+random comparison of the old and new modules over 400,000 cycles found no
+difference in any transferred word.
 
 ## Using the repository
 
