@@ -156,43 +156,71 @@ the partitions. Its width is the west column, four partitions, three channels
 and the east column. The west column holds the six frame slots in two columns
 of three, both mirrored so that their pins face east, with a 5 um channel
 between them for the outer column's pins and a strip east of the inner
-column; the input logic and the slot crossbar take those strips, the gaps
-between the slots and the room above them. The east column holds the four
-reorder buffers in one column, pins facing west, with a strip beside the
-pins; the output logic takes that strip and the room above the buffers.
+column. The east column holds the four reorder buffers in one column, pins
+facing west, with a strip beside the pins. Both macro stacks stand at the top
+of revision B's column height, so that the free rows of each column lie below
+its stack, between the strip that the column's logic feeds and the stream
+pins on the die's edge.
 
-Each column's strip beside its pins is sized from the column's own
-registers (``column_registers``) in the same way as the south strip below:
-their share of the top's logic with the growth, at 40% fill over revision
-B's column height, plus the 3 um hold room for the SRAM inputs' hold
-buffers. That gives 9.75 um in the west and 7.86 um in the east. With the
-hold room alone (4 um of free rows), global routing of the first routed
-trial overflowed M6 and the vertical layers beside the reorder buffers' pins
-(3,846 overflows), and with the larger of the two alone it still left 1,076
-there.
+The columns and the strip are sized from the logic that the last full run
+(highland_a-route-2) routed in them. That run measured the placed cell area
+in each box of the top, with both stacks at the bottom of their columns:
 
-The top is sized for 46% more cell area than synthesis gives, which is what
-its placement measured (2,288 um2 placed for 1,573 um2 synthesized). This is
-twice the partition's growth because the LLR and decoded buses, the
-synchronous reset and the scan enable cross the die, and repair buffers them.
+=====================================  =========  ===========  ====
+Box (highland_a-route-2)               Box (um2)  Cells (um2)  Fill
+=====================================  =========  ===========  ====
+West column, channel between slots     683        100          15%
+West column, strip east of the slots   1,489      284          19%
+West column, above the slots           2,244      144          6%
+West column, below the slots           400        52           13%
+East column, strip beside the buffers  1,124      341          30%
+East column, above the buffers         941        10           1%
+South strip                            4,068      1,662        41%
+Channels                               1,764      43           2%
+=====================================  =========  ===========  ====
 
-The strip holds every register that is not one of the columns' own, which
-are the pipeline stages of the eight buses, the ring node, the counters and
-the snapshot registers, together with the logic around them. The script
-counts these registers' area in the synthesized netlist (574 of 869 um2 of
-registers), gives them the top's share of logic per register area
-(1,573 / 869) and the growth, and spreads the result at 40%, the fill that
-leaves the stages room along their buses, under the four partitions and the
-three channels (502.2 um), since the columns' rows hold the columns' logic::
+The columns' rows were two to six times emptier than the strip, which routed
+without overflow, and most of their free area lay above the stacks, where
+the logic did not go. The strip also held the output registers of the slot
+readers and the reorder buffers and their multiplexers (190 and 130 um2),
+because synthesis names a module's output registers after the parent's nets
+(``gen_lane[0].reader_data[5]_reg``) and the name patterns of the columns
+missed them. A first trial of the narrower columns below spaced those
+registers along the strip as pipeline stages, their multiplexers followed
+them, and the slots' read data crossed the first partition on M6 (184
+overflows at global route). The patterns now match them, and their logic is
+counted in its column: 770 um2 in the west, 524 um2 in the east and 1,342
+um2 in the strip.
 
-    strip = 574 x (1573 / 869) x 1.46 / (0.40 x 502.2) + 0.54 = 8.09 um
+Each column's logic is given room at 45%, the fill to which placement fills
+its boxes: first in the rows below its stack at revision B's height, and the
+rest in a strip beside the stack, behind the 3 um hold room for the SRAM
+inputs. With ``L`` the column's logic, ``a`` the area below its stack in
+revision B and ``H`` revision B's column height (168.21 um)::
 
-rounded up to 8.10 um (30 rows). The 0.54 um is the partitions' halo, whose
-rows are cut. The columns' registers are matched by name in
-``flow/highland/setup.tcl`` (``column_registers``): the framer, the frame
-store, the slot readers, the short-frame flags and ``llr_ready`` in the west,
-the reorder buffers, the output logic (with its copy of the short-frame
-flags) and the ``dec_*`` port registers in the east.
+    room = 3 + max(0, L / 0.45 - a) / H
+
+This gives 5.62 um in the west and 7.63 um in the east, where the columns of
+run highland_a-route-2 had 9.91 and 7.85 um. The strip holds its own logic
+at the same fill under the four partitions and the three channels (502.2 um),
+since the columns' rows hold the columns' logic::
+
+    strip = 1342 / (0.45 x 502.2) + 0.54 = 6.48 um
+
+which is 24 rows. The 0.54 um is the partitions' halo, whose rows are cut.
+The columns' registers are matched by name in ``flow/highland/setup.tcl``
+(``column_registers``): the framer, the frame store, the slot readers with
+their output registers, the short-frame flags and ``llr_ready`` in the west,
+the reorder buffers with their output registers, the output logic (with its
+copy of the short-frame flags) and the ``dec_*`` port registers in the east.
+The ``pma_flag`` registers go to the north end of the middle channel
+(``north_registers``).
+
+The top's content for the utilization figures is its synthesized cell area
+with 46% growth, which is what its placement measured (2,288 um2 placed for
+1,573 um2 synthesized), plus the SRAMs. This is twice the partition's growth
+because the LLR and decoded buses, the synchronous reset and the scan enable
+cross the die, and repair buffers them.
 
 The width and the band are solved from both revisions' targets at once. With
 ``C`` the top's content (1.46 x cells + SRAMs), ``P`` the partitions' total
@@ -213,16 +241,23 @@ within 3.24 um (two rows of cells between the partitions' 0.54 um halos) and
 =============================  ==============================
 Item                           Value
 =============================  ==============================
-Top content ``C``              7,447 um2 (2,297 cells, 5,150
-                               SRAMs)
-South strip                    8.10 um
-Core                           568.67 x 189.54 um
-Die                            570.83 x 191.70 um (2.98:1)
-West and east columns          49.25 and 17.23 um
+South strip                    6.48 um
+Core                           564.30 x 187.92 um
+Die, revision A                566.46 x 190.08 um (2.98:1),
+                               107,673 um2 (goal 108,000)
+Die, revision B                566.46 x 176.85 um,
+                               100,178 um2 (goal 100,880)
+West and east columns          45.09 and 17.01 um
 Channels                       3.24 um
 Band above the partitions      0 um
-Utilization at sizing          40.4% (target 50%)
+Utilization at sizing          44.6% (target 50%)
 =============================  ==============================
+
+The die areas are the outline goals of the specification's limits, which
+hold each level to the frozen netlist's routed area at its utilization. The
+channels are at their 3.24 um floor and the band is zero, so the top stays
+under its 50% (revision B: 54%) until the columns' logic needs less room
+than it measured in run highland_a-route-2.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -230,27 +265,38 @@ Macros and pins
 The partitions are found as the ``decoder`` instances, placed west to east
 in name order on top of the south strip. The frame slots (``fakeram_256x64``)
 and the reorder buffers (``fakeregfile_64x64``) are found by master and
-stacked in name order from the strip upward, 5 um apart. In the table, k
+stacked in name order, 5 um apart, so that each stack ends at the top of
+revision B's column height. In the table, k
 counts the instances of a row from 0.
 
 ===========================  ==================  =========================  ======
 Instance                     Master              Origin (um)                Orient
 ===========================  ==================  =========================  ======
-u_decoder0 to u_decoder3     decoder             43.596 + 126.36k, 8.640    R0
-gen_slot[0] to [2]           fakeram_256x64      22.822, 8.640 + 46.992k    MY
-gen_slot[3] to [5]           fakeram_256x64      1.080, 8.640 + 46.992k     MY
-gen_lane[0] to [3] reorder   fakeregfile_64x64   549.784, 8.640 + 32.95k    R0
+u_decoder0 to u_decoder3     decoder             46.188 + 126.36k, 7.560    R0
+gen_slot[0] to [2]           fakeram_256x64      22.822; 39.696, 86.688,    MY
+                                                 133.680
+gen_slot[3] to [5]           fakeram_256x64      1.080; as above            MY
+gen_lane[0] to [3] reorder   fakeregfile_64x64   557.020; 48.624 +          R0
+                                                 32.928k
 ===========================  ==================  =========================  ======
 
 Rows are cut 0.54 um around every macro and partition, and a 3 um strip at
 30% density is held beside each SRAM pin edge. The ``llr_*`` pins are on the
-west edge and the ``dec_*`` pins on the east edge, both on M4, from 5 um above
-the top of their column's macro stack to 2 um below revision B's north edge,
-so that revision B keeps them where they are. The slots and the reorder
-buffers stand one micron from the die's edge, and with the pins beside them
-the wires to the pins overflowed M6 across the east end. The clocks, resets, ring and scan pins
-are on M5 within 40 um of the middle of the south edge, and ``pma_flag`` on
-M5 within 10 um of the middle of the north edge. Signals route on M2 to M7.
+west edge and the ``dec_*`` pins on the east edge, both on M4, from 2 um
+above the strip to 5 um below their column's macro stack, beside the column's
+logic and below revision B's north edge, so that revision B keeps them where
+they are. The slots and the reorder buffers stand one micron from the die's
+edge, and with the pins beside them the wires to the pins overflowed M6
+across the east end. Each partition's eight scan ports
+(``scan_in`` and ``scan_out`` of its chains) are on M5 within 10 um of the
+middle of its scan pins, since in the functional mode a chain's output has
+only the port budget of 500 ps to reach the port, and from the middle of the
+die the far partition's outputs failed it by up to 130 ps. The clocks,
+resets, ring, scan enable and the top's own four chains' ports are on M5
+within 40 um of the middle of the south edge. The ``pma_flag`` pins are on
+M5 over the channel nearest the die's middle (between ``u_decoder1`` and
+``u_decoder2``), and their registers are placed in the north end of that
+channel, so that each drives its pin directly within the 400 ps budget. Signals route on M2 to M7.
 
 Placement
 ~~~~~~~~~
@@ -266,19 +312,26 @@ over the partitions where the legalizer cannot reach rows (DPL-0036).
 
 1. Place by wirelength alone (the placer's initial placement).
 2. Sort the rows beside the partitions into boxes (the rows merged by span)
-   of the west column, the east column and the strip. The channels get no
-   cells here and are kept for repeaters.
-3. Move the columns' registers into the nearest boxes of their column and
-   every other register into the strip, nearest first, each box filled to at
-   most 45% with each cell's padding.
+   of the west column, the east column and the strip, and a box of the north
+   20 um of the channel under the ``pma_flag`` pins. The rest of the channels
+   gets no cells here and is kept for repeaters.
+3. Move the columns' registers into the nearest boxes of their column, the
+   flag registers into their channel box and every other register into the
+   strip, nearest first, each box filled to at most 45% with each cell's
+   padding.
 4. Hold the registers and place by wirelength again, so that the logic
    settles between its registers, then move it into the nearest boxes that
    have room.
 5. Fence the cells of each box into that box and spread them with the
    placer. A box then has no block inside it.
-6. Split scan enable at its port into a branch for the ring clock's registers
-   and one for the rest, since the flow's mode bounds the ring registers'
-   enable to one core period.
+6. Distribute scan enable from a buffer at its port to a branch buffer in
+   each region, placed at the middle of the region's enable pins: the west
+   column, the east column, the strip under each partition (with the
+   partition's own ``scan_en`` pin) and the flags' channel end. The ring
+   clock's registers get a branch of their own from the port, since the
+   flow's mode bounds their enable to one core period. Left to repair, the
+   port's single net reached the snapshot's clock gates with 416 ps of slew
+   (run highland_a-route-2, FF).
 
 The core reset is registered seven times from its synchronizer: once for the
 west column (``core_reset_west_reg``), once for the east column

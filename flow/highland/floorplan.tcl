@@ -50,35 +50,10 @@ set reorder_width [microns [$reorder_master getWidth]]
 set reorder_height [microns [$reorder_master getHeight]]
 set slot_channel [snap_up [expr {2 * $macro_halo + $hold_room}] $site_width]
 
-# Size the strip for the registers that are not the columns' own, with the top's logic for each register and the
-# growth, filled to the strip's share and spread under the partitions and channels at their narrowest, since the
-# columns' rows hold the columns' own logic
-set flop_area 0.0
-set strip_flop_area 0.0
-set column_flop_area {west 0.0 east 0.0}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {![string match DFF* [$master getName]]} continue
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  set flop_area [expr {$flop_area + $area}]
-  set column strip
-  dict for {side patterns} $column_registers {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} { set column $side }
-    }
-  }
-  if {$column eq "strip"} {
-    set strip_flop_area [expr {$strip_flop_area + $area}]
-  } else {
-    dict set column_flop_area $column [expr {[dict get $column_flop_area $column] + $area}]
-  }
-}
-set strip_cells [expr {$strip_flop_area * $cell_area / $flop_area * (1 + $growth)}]
-
-# Give each column's logic, as routed in the last full run, room at the placement boxes' fill: above its macro
-# stack in revision B's height first, and the rest beside the stack, behind the hold room for the SRAM inputs. Sized
-# from the synthesized registers instead, the columns came out at 19% (west) and 30% (east) fill and left the top
-# under its utilization.
+# Give each column's logic, as routed in the last full run, room at the placement boxes' fill: first below its
+# macro stack, which stands at the top of revision B's column height, and the rest beside the stack, behind the hold
+# room for the SRAM inputs. Sized from the synthesized registers instead, the columns came out at 19% (west) and
+# 30% (east) fill, with most of their free rows above the stacks, far from the strip that their logic feeds.
 set column_height [expr {$partition_height - $partition_cut}]
 set stacks [dict create \
   west [list [expr {2 * $slot_width + $slot_channel + $macro_halo}] [expr {3 * $slot_height + 2 * $slot_gap}]] \
@@ -86,14 +61,17 @@ set stacks [dict create \
 set column_room {}
 foreach side {west east} {
   lassign [dict get $stacks $side] stack_width stack_height
-  set above [expr {$stack_width * ($column_height - $stack_height)}]
-  set beside [expr {max(0.0, [dict get $column_logic $side] / $column_fill - $above)}]
+  set below [expr {$stack_width * ($column_height - $stack_height)}]
+  set beside [expr {max(0.0, [dict get $column_logic $side] / $column_fill - $below)}]
   dict set column_room $side [expr {$hold_room + $beside / $column_height}]
 }
 set west_width [snap_up [expr {2 * $slot_width + $slot_channel + $macro_halo + [dict get $column_room west]}] $site_width]
 set east_width [snap_up [expr {$reorder_width + $macro_halo + [dict get $column_room east]}] $site_width]
 set narrowest [expr {$partition_count * $partition_width + ($partition_count - 1) * $channel_min}]
-set strip_height [snap_up [expr {$strip_cells / ($strip_fill * $narrowest) + $partition_halo}] $row_height]
+
+# Size the strip for its own logic as routed in the last full run, at the same fill, under the four partitions and
+# the three channels at their narrowest, since the columns' rows hold the columns' logic
+set strip_height [snap_up [expr {$strip_logic / ($column_fill * $narrowest) + $partition_halo}] $row_height]
 
 # Solve the core width from revision B's target, which the band above the partitions does not change
 set base_height [expr {$strip_height + $partition_height}]
@@ -123,8 +101,6 @@ set top_area [expr {$core_width * $core_height - $partitions_area}]
 set top_area_b [expr {$core_width * ($core_height - $die_cut) - $partition_count * $partition_width * ($partition_height - $partition_cut)}]
 puts [format "Floorplan: cells %.0f um2 (+%.0f%% growth), SRAMs %.0f um2, partitions %d of %.2f x %.2f um" \
   $cell_area [expr {100 * $growth}] $sram_area $partition_count $partition_width $partition_height]
-puts [format "Floorplan: strip registers %.0f of %.0f um2 of registers, strip cells %.0f um2" \
-  $strip_flop_area $flop_area $strip_cells]
 puts [format "Floorplan: column logic room %.2f um west and %.2f um east" [dict get $column_room west] \
   [dict get $column_room east]]
 puts [format "Floorplan: core %.2f x %.2f um, columns %.2f and %.2f um, strip %.2f um, channels %.2f um, band %.2f um" \
@@ -172,17 +148,19 @@ set slots [instances_of fakeram_256x64]
 if {3 * $slot_height + 2 * $slot_gap > $height_b - $strip_height} {
   error "frame slots do not fit revision B's height of $height_b um"
 }
+set slot_base [snap_down [expr {$row_bottom + $column_height - 3 * $slot_height - 2 * $slot_gap}] $row_height]
 for {set index 0} {$index < [llength $slots]} {incr index} {
   set column [expr {$index < 3 ? 1 : 0}]
   set x [expr {$core_left + $column * ($slot_width + $slot_channel)}]
-  set y [snap_down [expr {$row_bottom + ($index % 3) * ($slot_height + $slot_gap)}] $row_height]
+  set y [snap_down [expr {$slot_base + ($index % 3) * ($slot_height + $slot_gap)}] $row_height]
   place_fixed [lindex $slots $index] $x $y MY
 }
 
 # Stack the reorder buffers on the east edge, pins facing the partitions
 set reorders [instances_of fakeregfile_64x64]
+set reorder_base [snap_down [expr {$row_bottom + $column_height - 4 * $reorder_height - 3 * $slot_gap}] $row_height]
 for {set index 0} {$index < [llength $reorders]} {incr index} {
-  set y [snap_down [expr {$row_bottom + $index * ($reorder_height + $slot_gap)}] $row_height]
+  set y [snap_down [expr {$reorder_base + $index * ($reorder_height + $slot_gap)}] $row_height]
   place_fixed [lindex $reorders $index] [expr {$core_right - $reorder_width}] $y R0
 }
 
@@ -211,15 +189,15 @@ foreach master $macros {
 # Put the streams on the west and east edges below revision B's north edge, the ring, clocks and the top's own scan
 # ports in the middle of the south edge, and the flags on the north edge
 if {$revision eq "a"} {
-  set side_high [expr {$core_bottom + $height_b - 2.0}]
-  set west_low [expr {[tcl::mathfunc::max {*}[lmap inst $slots {microns [[$inst getBBox] yMax]}]] + $slot_gap}]
-  set east_low [expr {[tcl::mathfunc::max {*}[lmap inst $reorders {microns [[$inst getBBox] yMax]}]] + $slot_gap}]
+  set side_low [expr {$row_bottom + 2.0}]
+  set west_high [expr {[tcl::mathfunc::min {*}[lmap inst $slots {microns [[$inst getBBox] yMin]}]] - $slot_gap}]
+  set east_high [expr {[tcl::mathfunc::min {*}[lmap inst $reorders {microns [[$inst getBBox] yMin]}]] - $slot_gap}]
   set middle [expr {$die_width / 2}]
 
-  # Keep the stream pins above the macro columns, since the slots and reorder buffers stand a micron from the
-  # edge and the wires to pins behind them overflowed M6 across the east end
-  set_io_pin_constraint -region left:${west_low}-$side_high -pin_names [get_ports llr_*]
-  set_io_pin_constraint -region right:${east_low}-$side_high -pin_names [get_ports dec_*]
+  # Keep the stream pins below the macro columns, beside the column logic, since the slots and reorder buffers
+  # stand a micron from the edge and the wires to pins behind them overflowed M6 across the east end
+  set_io_pin_constraint -region left:${side_low}-$west_high -pin_names [get_ports llr_*]
+  set_io_pin_constraint -region right:${side_low}-$east_high -pin_names [get_ports dec_*]
 
   # Put each partition's scan ports under its scan pins, since in the functional mode a chain's output has only the
   # port budget to reach the pin (a partition's scan output at the far end failed it by 130 ps)

@@ -29,15 +29,20 @@ set keep_modules {}
 set utilization 0.50
 set growth 0.46
 set core_margin 1.08
-set strip_fill 0.40
 
-# Routed cell area in um2 of each column's logic (run highland_a-route-2), placed at the fill that the placement
-# boxes give their cells
-set column_logic {west 580 east 394}
+# Routed cell area in um2 of each column's and the strip's logic (run highland_a-route-2), the readers' and
+# reorder buffers' output registers and their multiplexers (190 and 130 um2) moved from the strip to their columns,
+# placed at the fill that the placement boxes give their cells
+set column_logic {west 770 east 524}
+set strip_logic 1342
 set column_fill 0.45
+# Synthesis names a module's output registers after the parent's nets (gen_lane[0].reader_data[5]_reg), so those
+# are matched too; missed, the readers' output registers were spaced along the strip as pipeline stages, their
+# multiplexers followed them, and the slots' read data crossed the first partition on M6 (184 overflows)
 set column_registers {
-  west {u_framer.* u_frame_store.* gen_lane*.u_reader.* llr_ready_reg short_flags* core_reset_west_reg}
-  east {gen_lane*.u_reorder.* u_output.* dec_* core_reset_east_reg}
+  west {u_framer.* u_frame_store.* gen_lane*.u_reader.* gen_lane*.reader_* llr_ready_reg short_flags*
+    core_reset_west_reg}
+  east {gen_lane*.u_reorder.* gen_lane*.reorder_* u_output.* dec_* core_reset_east_reg}
 }
 set north_registers {pma_flag*}
 set north_box_height 20.0
