@@ -12,7 +12,10 @@ set indexes [lsearch -all $boxes *]
 set room [box_room $boxes $repair_fill]
 lassign [move_into_boxes [movable_cells] $boxes $indexes room] moved
 puts "Placement: $moved repair cells moved off the partitions and macros"
-detailed_placement
+
+# Search as far as the ECO stage does, since in revision B's shorter columns two cells found no site within the
+# legalizer's default 27 um (DPL-0036)
+detailed_placement -max_displacement {100 60}
 estimate_parasitics -placement
 
 # Repair setup with LVT sizing and buffering first, then SLVT swaps within the limit

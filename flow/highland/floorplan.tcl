@@ -69,9 +69,9 @@ set west_width [snap_up [expr {2 * $slot_width + $slot_channel + $macro_halo + [
 set east_width [snap_up [expr {$reorder_width + $macro_halo + [dict get $column_room east]}] $site_width]
 set narrowest [expr {$partition_count * $partition_width + ($partition_count - 1) * $channel_min}]
 
-# Size the strip for its own logic as routed in the last full run, at the same fill, under the four partitions and
+# Size the strip for its own logic as routed in the last full run, under the four partitions and
 # the three channels at their narrowest, since the columns' rows hold the columns' logic
-set strip_height [snap_up [expr {$strip_logic / ($column_fill * $narrowest) + $partition_halo}] $row_height]
+set strip_height [snap_up [expr {$strip_logic / ($strip_fill * $narrowest) + $partition_halo}] $row_height]
 
 # Solve the core width from revision B's target, which the band above the partitions does not change
 set base_height [expr {$strip_height + $partition_height}]

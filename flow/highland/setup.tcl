@@ -36,6 +36,11 @@ set core_margin 1.08
 set column_logic {west 770 east 524}
 set strip_logic 1342
 set column_fill 0.45
+
+# Fill the strip less, since its middle holds the ring node, counters and snapshot registers densely (60% in run
+# highland_a-route-3) and at 45% the clock stage's hold buffers found no site there (DPL-0036); 42% gives 7.02 um,
+# the most that revision A's outline goal (108,000 um2) leaves
+set strip_fill 0.42
 # Synthesis names a module's output registers after the parent's nets (gen_lane[0].reader_data[5]_reg), so those
 # are matched too; missed, the readers' output registers were spaced along the strip as pipeline stages, their
 # multiplexers followed them, and the slots' read data crossed the first partition on M6 (184 overflows)
