@@ -188,23 +188,6 @@ $(BUILD)/highland_b/2_ir.rpt: $(BUILD)/highland_b/2_ir.inputs
 .PHONY: highland_b-ir
 highland_b-ir: $(BUILD)/highland_b/2_ir.rpt
 
-# Hand-off views of a revision: GDS, LEF abstract, Liberty per corner, netlists, SPEF and the SDC of each mode
-define handoff_rules
-.PHONY: handoff-$(1)
-handoff-$(1): $(BUILD)/highland_$(1)/7_eco.gds $$(highland_$(1)_VIEWS) $(BUILD)/decoder_$(1)/7_eco.odb
-	@mkdir -p $(BUILD)/handoff/$(1)
-	cp $(BUILD)/highland_$(1)/7_eco.gds $(BUILD)/handoff/$(1)/highland.gds
-	cp $$(highland_$(1)_VIEWS) $(BUILD)/handoff/$(1)/
-	cp $(BUILD)/highland_$(1)/7_eco.v $(BUILD)/handoff/$(1)/highland.v
-	cp $(BUILD)/highland_$(1)/7_eco.spef $(BUILD)/handoff/$(1)/highland.spef
-	cp $(BUILD)/decoder_$(1)/7_eco.v $(BUILD)/handoff/$(1)/decoder.v
-	cp $(BUILD)/decoder_$(1)/7_eco.spef $(BUILD)/handoff/$(1)/decoder.spef
-	cp constraints/highland.sdc constraints/highland_func.sdc constraints/highland_shift.sdc $(BUILD)/handoff/$(1)/
-	@echo "handoff-$(1): views in $(BUILD)/handoff/$(1)"
-endef
-$(eval $(call handoff_rules,a))
-$(eval $(call handoff_rules,b))
-
 # Sign-off of each level, partition before top; a level's verdict is kept so that the others still run
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 define signoff_rules
@@ -225,7 +208,8 @@ SIGNOFF_LEVELS := decoder_a highland_a decoder_b highland_b
 .PHONY: signoff
 signoff:
 	status=0; $(MAKE) -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) layout-checks scan-flush-decoder_a \
-	  scan-flush-highland_a four-state sim-checks-refuse layout-checks-refuse || status=1; \
+	  scan-flush-highland_a four-state sim-checks-refuse layout-checks-refuse revision-match revision-match-refuse \
+	  frame-time handoff-check-a handoff-check-b handoff-check-refuse || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  tail -1 $(SIGNOFF_STATUS)/$$level.log 2>/dev/null || echo "$$level: no sign-off run"; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_STATUS)/$$level.log 2>/dev/null || status=1; \
