@@ -106,6 +106,12 @@ layout-checks-refuse:
 	$(call layout_refused,$(LAYOUT_REFUSE)/pin_match.log,FAIL  .* pins keep layer and coordinates,\
 	  $(PIN_MATCH) --revision-a $(BUILD)/decoder_a/7_eco.odb --revision-b $(LAYOUT_REFUSE)/moved_pin.odb)
 
+	@echo "Pin match: one PMA flag moved along revision B's north edge"
+	$(BREAK_LAYOUT) move-flag $(BUILD)/highland_b/7_eco.odb $(LAYOUT_REFUSE)/moved_flag.odb \
+	  > $(LAYOUT_REFUSE)/moved_flag.edit.log 2>&1
+	$(call layout_refused,$(LAYOUT_REFUSE)/pin_match_flag.log,FAIL  .* north pins keep layer and x,\
+	  $(PIN_MATCH) --revision-a $(BUILD)/highland_a/7_eco.odb --revision-b $(LAYOUT_REFUSE)/moved_flag.odb)
+
 	@echo "Flat timing: setup uncertainty over the period"
 	$(call layout_refused,$(LAYOUT_REFUSE)/flat_timing.log,FAIL  setup slack,\
 	  REVISION=a MODE=func CORNER=slow BUILD=$(BUILD) SDC=tests/cases/flat_timing_tight.sdc $(FLAT_TIMING))

@@ -127,15 +127,22 @@ def main():
         for name in moved[:4]:
             print(f"      {name}: A {pins_a[name]}, B {pins_b[name]}")
 
-    # Follow the north pins to revision B's north edge
+    # Follow the north pins to revision B's north edge, where they keep their layer and x
     names = [name for name in by_edge["north"] if name in pins_b]
-    off_edge = [name for name in names if edge_of(die_b, pins_b[name]) != "north"]
-    check(not off_edge, f"{len(names) - len(off_edge)} of {len(names)} north pins lie on revision B's north edge"
-                        f"{first(off_edge)}")
-    for name in names:
-        shift = microns(block_a, pins_b[name][0][1] - pins_a[name][0][1])
-        layers = f"{pins_a[name][0][0]} to {pins_b[name][0][0]}"
-        print(f"      {name}: moved {shift:+.3f} um along the edge, {layers}")
+    if not names:
+        print("      no north pins")
+    else:
+        off_edge = [name for name in names if edge_of(die_b, pins_b[name]) != "north"]
+        check(not off_edge, f"{len(names) - len(off_edge)} of {len(names)} north pins lie on revision B's north edge"
+                            f"{first(off_edge)}")
+        moved = [name for name in names if [shape[:2] + shape[3:4] for shape in pins_b[name]]
+                 != [shape[:2] + shape[3:4] for shape in pins_a[name]]]
+        check(not moved, f"{len(names) - len(moved)} of {len(names)} north pins keep layer and x{first(moved)}")
+        for name in names:
+            layer_a, x_a, y_a = pins_a[name][0][:3]
+            layer_b, x_b, y_b = pins_b[name][0][:3]
+            print(f"      {name}: A {layer_a} at x {microns(block_a, x_a):.3f} um, B {layer_b} at x "
+                  f"{microns(block_a, x_b):.3f} um, {microns(block_a, y_a - y_b):.3f} um lower")
 
     print(f"{len(failures)} failed" if failures else "all passed")
     sys.exit(1 if failures else 0)

@@ -65,10 +65,8 @@ def slow_clock(db, block):
         sys.exit(f"{parent.getName()} could not be swapped")
 
 
-def move_pin(db, block):
-    """Move the first signal pin in name order along its edge by two tracks."""
-    bterm = sorted((bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")),
-                   key=lambda bterm: bterm.getName())[0]
+def shift_pin(block, bterm):
+    """Move one pin along its edge by two tracks."""
     step = int(0.144 * block.getDbUnitsPerMicron())
     shapes = [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
               for pin in bterm.getBPins() for box in pin.getBoxes()]
@@ -84,7 +82,23 @@ def move_pin(db, block):
     print(f"Moved pin {bterm.getName()} by 0.144 um")
 
 
-EDITS = {"remove-cells": remove_cells, "swap-slvt": swap_slvt, "slow-clock": slow_clock, "move-pin": move_pin}
+def move_pin(db, block):
+    """Move the first signal pin in name order along its edge by two tracks."""
+    bterm = sorted((bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")),
+                   key=lambda bterm: bterm.getName())[0]
+    shift_pin(block, bterm)
+
+
+def move_flag(db, block):
+    """Move the first PMA flag along the north edge by two tracks."""
+    bterm = block.findBTerm("pma_flag[0]")
+    if bterm is None:
+        sys.exit("no pma_flag[0] pin in this database")
+    shift_pin(block, bterm)
+
+
+EDITS = {"remove-cells": remove_cells, "swap-slvt": swap_slvt, "slow-clock": slow_clock, "move-pin": move_pin,
+         "move-flag": move_flag}
 
 
 def main():
