@@ -202,12 +202,16 @@ revision B and ``H`` revision B's column height (168.21 um)::
 
 This gives 5.62 um in the west and 7.63 um in the east, where the columns of
 run highland_a-route-2 had 9.91 and 7.85 um. The strip holds its own logic
-at the same fill under the four partitions and the three channels (502.2 um),
-since the columns' rows hold the columns' logic::
+under the four partitions and the three channels (502.2 um), since the
+columns' rows hold the columns' logic. Its middle holds the ring node, the
+counters and the snapshot registers densely (60% in run highland_a-route-3),
+and at 45% fill (6.48 um) the clock stage's hold buffers found no site there,
+so the strip is filled to 42%::
 
-    strip = 1342 / (0.45 x 502.2) + 0.54 = 6.48 um
+    strip = 1342 / (0.42 x 502.2) + 0.54 = 6.90, rounded up to 7.02 um
 
-which is 24 rows. The 0.54 um is the partitions' halo, whose rows are cut.
+which is 26 rows and the most that revision A's outline goal leaves. The
+0.54 um is the partitions' halo, whose rows are cut.
 The columns' registers are matched by name in ``flow/highland/setup.tcl``
 (``column_registers``): the framer, the frame store, the slot readers with
 their output registers, the short-frame flags and ``llr_ready`` in the west,
@@ -241,16 +245,16 @@ within 3.24 um (two rows of cells between the partitions' 0.54 um halos) and
 =============================  ==============================
 Item                           Value
 =============================  ==============================
-South strip                    6.48 um
-Core                           564.30 x 187.92 um
-Die, revision A                566.46 x 190.08 um (2.98:1),
-                               107,673 um2 (goal 108,000)
-Die, revision B                566.46 x 176.85 um,
-                               100,178 um2 (goal 100,880)
+South strip                    7.02 um
+Core                           564.30 x 188.46 um
+Die, revision A                566.46 x 190.62 um (2.97:1),
+                               107,979 um2 (goal 108,000)
+Die, revision B                566.46 x 177.39 um,
+                               100,484 um2 (goal 100,880)
 West and east columns          45.09 and 17.01 um
 Channels                       3.24 um
 Band above the partitions      0 um
-Utilization at sizing          44.6% (target 50%)
+Utilization at sizing          43.8% (target 50%)
 =============================  ==============================
 
 The die areas are the outline goals of the specification's limits, which
@@ -272,11 +276,11 @@ counts the instances of a row from 0.
 ===========================  ==================  =========================  ======
 Instance                     Master              Origin (um)                Orient
 ===========================  ==================  =========================  ======
-u_decoder0 to u_decoder3     decoder             46.188 + 126.36k, 7.560    R0
-gen_slot[0] to [2]           fakeram_256x64      22.822; 39.696, 86.688,    MY
-                                                 133.680
+u_decoder0 to u_decoder3     decoder             46.188 + 126.36k, 8.100    R0
+gen_slot[0] to [2]           fakeram_256x64      22.822; 40.272, 87.216,    MY
+                                                 134.208
 gen_slot[3] to [5]           fakeram_256x64      1.080; as above            MY
-gen_lane[0] to [3] reorder   fakeregfile_64x64   557.020; 48.624 +          R0
+gen_lane[0] to [3] reorder   fakeregfile_64x64   557.020; 49.152 +          R0
                                                  32.928k
 ===========================  ==================  =========================  ======
 
@@ -313,8 +317,12 @@ over the partitions where the legalizer cannot reach rows (DPL-0036).
 1. Place by wirelength alone (the placer's initial placement).
 2. Sort the rows beside the partitions into boxes (the rows merged by span)
    of the west column, the east column and the strip, and a box of the north
-   20 um of the channel under the ``pma_flag`` pins. The rest of the channels
-   gets no cells here and is kept for repeaters.
+   20 um of the channel under the ``pma_flag`` pins. The strip is cut under
+   the middle of each channel and at the partitions' outer edges, so that
+   each part has room of its own: as one box, its middle around the clock
+   and ring pins was packed to 95% and the clock stage's buffers found no
+   site there. The rest of the channels gets no cells here and is kept for
+   repeaters.
 3. Move the columns' registers into the nearest boxes of their column, the
    flag registers into their channel box and every other register into the
    strip, nearest first, each box filled to at most 45% with each cell's

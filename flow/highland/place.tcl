@@ -102,6 +102,16 @@ set strip_top [expr {[tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMi
 set boxes {}
 set areas {west {} east {} strip {} north {}}
 set channel_boxes {}
+
+# Cut the strip under the middle of each channel and at the partitions' outer edges, so that each part has room of
+# its own; as one box, the strip's middle around the clock and ring pins was packed to 95% and the clock stage's
+# buffers found no site there (DPL-0036)
+set spans [lsort -integer -index 0 [lmap box $partition_boxes {list [$box xMin] [$box xMax]}]]
+set strip_cuts [list $west_edge $east_edge]
+for {set index 1} {$index < [llength $spans]} {incr index} {
+  lappend strip_cuts [expr {([lindex $spans [expr {$index - 1}] 1] + [lindex $spans $index 0]) / 2}]
+}
+set site [dbu $site_width]
 foreach box [free_boxes] {
   lassign $box x1 y1 x2 y2
   if {$x2 <= $west_edge} {
@@ -109,7 +119,17 @@ foreach box [free_boxes] {
   } elseif {$x1 >= $east_edge} {
     dict lappend areas east [llength $boxes]
   } elseif {$y1 < $strip_top} {
+    set left $x1
+    foreach cut [lsort -integer $strip_cuts] {
+      set cut [expr {$x1 + (($cut - $x1) / $site) * $site}]
+      if {$cut <= $left || $cut >= $x2} continue
+      dict lappend areas strip [llength $boxes]
+      lappend boxes [list $left $y1 $cut $y2]
+      set left $cut
+    }
     dict lappend areas strip [llength $boxes]
+    lappend boxes [list $left $y1 $x2 $y2]
+    continue
   } else {
     lappend channel_boxes $box
     continue
