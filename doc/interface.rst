@@ -179,7 +179,9 @@ Reset                          Effect
 =============================  ===============================================================
 ``rst_n`` alone                Frames in the block are lost; frame numbers start again at 0;
                                counters clear; CONTROL in the core returns to 0x0071 until
-                               the ring's value arrives; the ring keeps forwarding
+                               the ring's value arrives; the ring keeps forwarding;
+                               ``dec_valid`` is low from the fourth ``clk`` edge after
+                               ``rst_n`` falls until a frame opened after the reset is decoded
 ``ring_rst_n`` alone           CONTROL returns to 0x0071 (and the core follows); the ring's
                                snapshot values clear and a pending snapshot is dropped;
                                frames and core counters are untouched

@@ -358,6 +358,9 @@ module highland_tb;
   int      core_release_edges = -1;
   bit      core_judging = 1'b0;
   int      core_resets = 0;
+  bit      output_closed = 1'b0;
+  realtime core_edge_time = -1.0;
+  realtime rst_n_change_time = -1.0;
 
   frame_t  open_frame;
   bit      frame_is_open = 1'b0;
@@ -481,6 +484,7 @@ module highland_tb;
     frame_is_open = 1'b1;
     frame_number++;
     frames_opened++;
+    output_closed = 1'b0;
     last_open_time = $realtime;
     open_times[open_frame.number % 4].push_back($realtime);
     in_flight[open_frame.number % 4]++;
@@ -610,8 +614,20 @@ module highland_tb;
     end
   endfunction
 
+  // Flag a change of rst_n on a clk edge, where the edge counts below are not defined.
+  always @(rst_n) begin
+    rst_n_change_time = $realtime;
+    if ($realtime == core_edge_time) begin
+      check_failed("bench: rst_n changed on a clk edge");
+    end
+  end
+
   always @(posedge clk) begin
     core_cycle++;
+    core_edge_time = $realtime;
+    if (rst_n_change_time == $realtime) begin
+      check_failed("bench: rst_n changed on a clk edge");
+    end
 
     // track the core reset
     if (!rst_n) begin
@@ -634,14 +650,22 @@ module highland_tb;
       end
     end
 
-    // Both flops take the synchronized reset, so they are low from the fourth edge that samples rst_n low.
+    // Both ports close on the fourth edge that samples rst_n low. llr_ready stays low up to the third edge that
+    // samples it high, and dec_valid until a frame has been opened after the reset, since the frames in the
+    // block are lost with it.
+    if (core_low_edges == 4) begin
+      output_closed = 1'b1;
+    end
     if (core_judging || core_low_edges > 4) begin
       if (llr_ready && (core_low_edges >= 4 || (core_release_edges >= 0 && core_release_edges <= 2))) begin
         check_failed($sformatf("llr_ready high %0s", core_low_edges > 0 ? $sformatf("at edge %0d of a core reset", core_low_edges)
                                                                      : $sformatf("%0d edges after the core reset", core_release_edges)));
       end
-      if (dec_valid && (core_low_edges >= 4 || (core_release_edges >= 0 && core_release_edges <= 2))) begin
-        check_failed("dec_valid high during a core reset");
+      if (dec_valid && output_closed) begin
+        check_failed(core_low_edges > 0 ? $sformatf("dec_valid high at edge %0d of a core reset", core_low_edges)
+                                        : $sformatf("dec_valid high %0s, before any frame was opened",
+                                                    core_release_edges >= 0 ? $sformatf("%0d edges after the core reset", core_release_edges)
+                                                                            : "after a core reset"));
       end
     end
     if (core_release_edges >= 0 && llr_ready && ready_first_high < 0) begin
@@ -1550,6 +1574,62 @@ module highland_tb;
     note($sformatf("%0d stray words dropped", stray_dropped));
     check_flags("core_reset after the second reset");
     check_counters_exact("core_reset after the second reset");
+
+    sweep_core_resets();
+  endtask
+
+  // Start the same five frames in the first cycle after a minimum core reset.
+  task automatic restart_frames(output longint released_cycle);
+    core_reset(CORE_RESET_CYCLES);
+    released_cycle = core_cycle;
+    tx_queue.delete();
+    for (int f = 0; f < 5; f++) begin
+      push_frame(f);
+    end
+    tx_replace_requests++;
+  endtask
+
+  // Minimum core resets swept over the words on their way to and from decoder 2. The traffic after each reset
+  // is the same, so each step moves the fall of rst_n one cycle further into it. The first 50 steps cover a
+  // whole slide of frame 2 from the last word of frame 0, while decoder 2 still loads it, and the other 24 the
+  // end of frame 2.
+  task automatic sweep_core_resets();
+    longint released_cycle;
+    longint first_end;
+    longint second_end;
+    int     steps = 74;
+    int     offset;
+
+    note("core resets swept over decoder 2's streams");
+    ring_lock();
+    ring_write(8'h01, CONTROL_RESET);
+    ring_unlock();
+    ready_mode = READY_ALWAYS;
+    tx_gap_percent = 0;
+
+    // time the traffic once without a reset in it
+    restart_frames(released_cycle);
+    wait_frames_out(frames_out + 3, 6000, "core reset sweep, timing pass");
+    if (!last_word_cycle.exists(0) || !last_word_cycle.exists(2)) begin
+      check_failed("core reset sweep: frames 0 and 2 did not leave");
+      return;
+    end
+    first_end = last_word_cycle[0] - released_cycle;
+    second_end = last_word_cycle[2] - released_cycle;
+    note($sformatf("frames 0 and 2 leave %0d and %0d cycles after the reset", first_end, second_end));
+
+    for (int step = 0; step < steps; step++) begin
+      offset = step < 50 ? int'(first_end) + step : int'(second_end) - 16 + (step - 50);
+      restart_frames(released_cycle);
+      core_wait(offset);
+    end
+    note($sformatf("%0d core resets swept, %0d frames out", steps, frames_out));
+
+    // nothing left over from the last reset
+    restart_frames(released_cycle);
+    wait_traffic_done(8000, "core reset sweep");
+    check_flags("core reset sweep");
+    check_counters_exact("core reset sweep");
   endtask
 
   task automatic run_ring_reset();
@@ -1646,7 +1726,7 @@ module highland_tb;
     for (int event_index = 0; event_index < 9; event_index++) begin
       choice = (event_index + seed) % 3;
       core_wait(random_range(100, 1500));
-      #(random_range(0, 997) * 0.001);
+      #(random_range(0, 740) * 0.001);
       out_before = frames_out;
       case (choice)
         0: begin
@@ -2195,6 +2275,7 @@ module highland_tb;
       "workload": watchdog_ns = 60000.0;
       "backpressure": watchdog_ns = 120000.0;
       "reset_min": watchdog_ns = 120000.0;
+      "core_reset": watchdog_ns = 250000.0;
       "ring": watchdog_ns = 150000.0;
       default: watchdog_ns = 90000.0;
     endcase

@@ -1,0 +1,1 @@
+s/(capture & ~core_reset)/(~capture \& ~core_reset)/

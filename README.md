@@ -47,7 +47,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Channels between partitions | at most 10 um | 3.24 um | highland_a-route-2 |
 | Global routing overflow, tops | none | 0 in both revisions | highland_a-route-2 |
 | Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_b-eco-4, 5d87e90 |
-| Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out; top 28 of 30 and 19 of 20 in control logic: the snapshot hold gate's enable is now caught by the ring test's core resets during a snapshot, and the three survivors are shown by reasoning only: a lane's reset copy stuck at 0 and the snapshot's capture enable inverted cannot be seen at the ports (the specification does not fix the cycle of the copy within a snapshot), and the check memory's `staged_first` load condition inverted holds the same value in every active layer (a scratch comparison over the 12 bench runs found no difference in an active layer) | decoder_b-eco-4; decoder_a-mutants-1, 53f52e5; CI run of ba3f403 |
+| Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out. Top 28 of 30 and 19 of 20 in control logic, with three survivors. A test kills the snapshot hold gate's enable inverted at its pin (the ring test's core resets during a snapshot). A proof of `make formal` (see Formal proofs) answers each survivor: lane 2's reset copy stuck at 0 by `lane_reset`, the snapshot's `capture` inverted in the hold gate's enable by `snapshot_hold`, and the check memory's `staged_first` load condition inverted by `staged_first`. The core reset sweep over decoder 2's streams does not kill the first, since every word in a lane pipeline leaves it before the units around it leave a 16-cycle reset (with the sweep's resets cut to 3 or 4 cycles it does). Still open: the mutant check counts all three as survivors, and the proofs rest on facts about the units around each mutant that are read from their RTL and listed with the proofs | decoder_b-eco-4; decoder_a-mutants-1, 53f52e5; top's mutant run with the core reset sweep, on 2b4d065's RTL |
 | Coverage | as the command requires | top (every module) lines 99.9%, branches 99.4%; `decoder_b` 99.8% and 99.4% | highland_a-route-2; decoder_b-eco-4 |
 
 Every figure of the tops comes from their ECO stage's databases, GDS and
