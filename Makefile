@@ -190,11 +190,12 @@ highland_b-ir: $(BUILD)/highland_b/2_ir.rpt
 
 # Sign-off of each level, partition before top; a level's verdict is kept so that the others still run
 SIGNOFF_STATUS := $(BUILD)/signoff_status
+SIGNOFF_ARGS ?= --record
 define signoff_rules
 .PHONY: signoff-$(1)
 signoff-$(1): $(BUILD)/$(1)/7_eco.gds $(2)
 	@mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/$(1).toml > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$$$? > $(SIGNOFF_STATUS)/$(1).rc
+	signoff run $(SIGNOFF_ARGS) signoff/$(1).toml > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$$$? > $(SIGNOFF_STATUS)/$(1).rc
 	@tail -1 $(SIGNOFF_STATUS)/$(1).log
 endef
 $(eval $(call signoff_rules,decoder_a,))
