@@ -212,6 +212,17 @@ so the strip is filled to 42%::
 
 which is 26 rows and the most that revision A's outline goal leaves. The
 0.54 um is the partitions' halo, whose rows are cut.
+
+At this height the strip's horizontal tracks, and not its fill, bind the
+top. The LLR words for the two east partitions and the decoded words of the
+two west partitions all cross the die's middle, and at 8.10 um (run
+highland_a-route-2) they fitted. At 7.02 um global routing moved part of
+that traffic onto M6 over the middle partitions, where the straps leave few
+tracks in some rows, and ended with 168 overflows in A and 387 in B (run
+highland_a-route-4). The top's global route therefore keeps no reserve on M6
+and M7, which are 8 to 15% used, and passes the last overflows at the
+strip's densest point to the detailed router (``upper_layer_adjustment`` and
+``allow_route_congestion`` in ``flow/highland/setup.tcl``).
 The columns' registers are matched by name in ``flow/highland/setup.tcl``
 (``column_registers``): the framer, the frame store, the slot readers with
 their output registers, the short-frame flags and ``llr_ready`` in the west,
