@@ -1,0 +1,121 @@
+highland_a-route-4
+==================
+
+Both tops from synthesis to GDS on the outline that the specification's
+limits now hold as a goal (``die_area_um2`` at most 108,000 um2 in A and
+100,880 um2 in B), with the RTL changes after freeze (commit 2492181: the
+slot readers' select registered in copies, the port reset on the valid
+flags only) and the floorplan and placement of commits 2c4e91e to 2b4d065.
+Seven threads for A and six for B, side by side. The partitions are those of
+run decoder-rebuild-1, built in the same empty build folder. This record also
+covers ``highland_b-route-4``. A first attempt of this run was cut off in
+global routing when its machine was replaced (placement -22.9 ps in A and
+-41.0 ps in B, clock tree +13.5 ps and +0.6 ps hold in A); the run below
+started again from synthesis.
+
+Outline
+-------
+
+Route-2's top was 570.996 x 191.700 um (109,460 um2), over the new goal.
+Its placed cells showed where the room was unused: the west column's rows
+held 19% (beside the slots) and 6% (above them), the east column's 30% and
+1%, while the strip held 41%. The columns and the strip are now sized from
+those measured areas, and both macro stacks stand at the top of revision B's
+column height, so that the columns' free rows lie next to the strip that
+their logic feeds (the Floorplan document gives the derivation).
+
+Three trials on the way decided the final figures:
+
+==================================  ===========================================  ===========================================
+Trial (revision A)                  Tool's lines                                 Cause and fix
+==================================  ===========================================  ===========================================
+Columns 42.61 / 15.28 um, strip     ``GRT-0116 Global routing finished with      The readers' output registers are named
+8.10 um, route-2's netlist          congestion``, 184 overflows, 148 on M6       after the parent's nets
+                                                                                 (``gen_lane[1].reader_data[39]_reg``) and
+                                                                                 missed the west column's patterns; they
+                                                                                 were spaced along the strip as pipeline
+                                                                                 stages, their multiplexers followed, and
+                                                                                 the slots' read data crossed
+                                                                                 ``u_decoder0`` on M6. The patterns now
+                                                                                 match them (and the reorder buffers'
+                                                                                 outputs), and their logic is counted in
+                                                                                 the columns
+Strip 6.48 um at 45% fill           ``DPL-0036 Detailed placement failed`` in    The strip's middle held the ring node,
+                                    the clock stage, 35 cells, most of them      counters and snapshot registers at 95%
+                                    ``u_snapshot.hold`` registers                (x = 240 to 280 um) while its ends held
+                                                                                 under 10%. The strip is filled to 42%
+                                                                                 (7.02 um), and cut into a placement box
+                                                                                 under each partition; its densest 20 um
+                                                                                 then held 60%
+Revision B, first placement         ``DPL-0036`` on two cells after the first    The legalization after repair searches
+                                    repair                                       100 by 60 um, as the ECO stage does
+==================================  ===========================================  ===========================================
+
+=============================  =====================  =====================
+Outline                        highland_a-route-2     highland_a-route-4
+=============================  =====================  =====================
+Die, revision A                570.996 x 191.700 um   566.460 x 190.620 um
+Die area, revision A (goal     109,460 um2            107,980 um2
+108,000)
+Die area, revision B (goal     101,906 um2            100,484 um2
+100,880)
+West and east columns          49.41 and 17.23 um     45.09 and 17.01 um
+South strip                    8.10 um                7.02 um
+=============================  =====================  =====================
+
+Global routing
+--------------
+
+On the committed flow of 2b4d065 both tops stopped at the first global route,
+after 30 extra iterations::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M6      969758     148436   15.31%      2 /  0 / 143            (A)
+    Total   4350315    911318   20.95%      4 /  2 / 168            (A)
+    M6      905324     159900   17.66%      2 /  0 / 350            (B)
+    Total   4053745    952157   23.49%      6 /  3 / 387            (B)
+
+The congestion report put 90% of the overflows between x = 250 and 330 um,
+over the east half of ``u_decoder1``, the middle channel and the west half of
+``u_decoder2``. The nets in them were the LLR words to the east partitions
+and the decoded words of the west partitions, with the repair stage's long
+wire buffers along the strip (``wire794``, 85 um from x = 223 to 308 um at
+y = 4.6 um). At 7.02 um the strip no longer carries all the traffic across
+the die's middle, as route-2's 8.10 um strip did, and global routing moved
+the rest onto M6 over the partitions, where rows beside the supply straps
+have 0 to 4 tracks once the 15% reserve is taken.
+
+Judged on the clock stage's databases by global routing alone (9 minutes
+each, scratch runs), with no reserve on M6 and M7:
+
+====================  ==============  ==============
+Reserve on M6, M7     Revision A      Revision B
+====================  ==============  ==============
+15% (committed)       168 overflows   387 overflows
+0                     45 (18 on M2,   31 (22 on M6)
+                      13 on M4, 12
+                      on M6)
+====================  ==============  ==============
+
+Without the upper reserve A's last overflows sit in the strip at
+x = 280 to 305 um, the densest placement box (the ring node, counters and
+snapshot registers), by 1 to 5 tracks of 18 to 29, and B's on single M6
+rows beside the straps over ``u_decoder1`` and ``u_decoder2``. M6 and M7
+carry 8 to 15% of their tracks at the top, so the reserve is not needed
+there, and the strip's own hot spot is one that the detailed router can
+clear. Commit 9e82466 therefore routes the top globally with no reserve on
+M6 and M7 and with congestion allowed, and the run went on from the clock
+stage's databases (their inputs are unchanged by that commit, so make was
+told not to rebuild the stages before global routing).
+
+Stages
+------
+
+STAGES
+
+Not run or not judged
+---------------------
+
+NOTRUN

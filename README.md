@@ -22,20 +22,20 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 | highland_a-route-2 (whole sign-off of `highland_a`), 3dfb7f5 |
 | Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 | highland_a-route-2, 3dfb7f5 |
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
-| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (DRC on 50 of 247 windows, as the command samples), judged again after the RTL freeze | decoder-eco-3 (database, 910b4e8); whole run at 925cbd1, in highland_a-route-2 |
-| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows, as the command samples) | decoder_b-eco-4, 5d87e90 |
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows, as the command samples), rebuilt by make from an empty build folder with the current ECO stage | decoder-rebuild-1, 2b4d065 |
+| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows, as the command samples), rebuilt by make from an empty build folder | decoder-rebuild-1, 2b4d065 |
 | Sign-off, `highland_a` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (levels, IR, clocks, hold, DRC on 232 of 1,160 windows, LVS, gate-level benches, coverage, mutants among them); setup and slew are open and listed | highland_a-route-2, 3dfb7f5 |
 | Sign-off, `highland_b` | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (levels, IR, hold, sampled DRC, LVS, gate-level benches among them); setup, port registers (two `pma_flag` registers) and slew are open and listed | highland_b-route-2, 925cbd1 |
-| Setup and hold at SS and FF, partitions | slack at least 0 | `decoder_a` +13.4 ps, +2.3 ps; `decoder_b` +5.1 ps, +2.0 ps | decoder-eco-3, 910b4e8; decoder_b-eco-4, 5d87e90 |
-| Slew, partitions | at most 320 ps (kit) | both pass | decoder-eco-3; decoder_b-eco-4 |
-| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 38.6 ps (SS), 31.0 ps (FF); `decoder_b` 82.5 ps (SS) | decoder-eco-3, 910b4e8; decoder_b-eco-4, 5d87e90 |
+| Setup and hold at SS and FF, partitions | slack at least 0 | `decoder_a` +15.0 ps, +2.2 ps; `decoder_b` +5.1 ps, +2.0 ps | decoder-rebuild-1, 2b4d065 |
+| Slew, partitions | at most 320 ps (kit) | both pass | decoder-rebuild-1 |
+| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 37.8 ps (SS), 32.4 ps (FF); `decoder_b` 82.5 ps (SS) | decoder-rebuild-1, 2b4d065 |
 | Port registers against the mean clock arrival | within 5% of the period (the command's bar on this kit) | partitions pass; `highland_a` 49.9 ps, pass; `highland_b` two `pma_flag` registers 100.3 ps late (SS) | decoder-eco-3; decoder_b-eco-4; highland_a-route-2 |
 | Setup at SS, tops | slack at least 0 | `highland_a` -40.0 ps on 118 endpoints, lane 2's read-multiplexer select through a chain of ten repair buffers; `highland_b` -47.9 ps on 54 endpoints, the port reset from its synchronizer to the east column (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
 | Hold at SS and FF, tops | slack at least 0 | `highland_a` passes (+3.4 ps at FF); `highland_b` passes (+1.0 ps at FF) (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
 | Slew, tops | at most 320 ps (kit) | `highland_a` 45 pins at SS up to 415 ps, 90 at FF; `highland_b` 43 pins at SS up to 390 ps, 58 at FF (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
 | Top's clock tree against the partitions (own script, routed) | registers with the partitions' registers, within 30 ps | `highland_a` top's registers skew 76.0 ps (SS), 59.6 ps (FF); partitions 22.0 to 39.0 ps early at SS, within 13.4 ps at FF; ring clock skew 85.8 ps; `highland_b` top's registers skew 150.0 ps (SS), partitions 52.7 to 107.9 ps early, ring 107.9 ps | highland_a-route-2, 3dfb7f5; highland_b-route-2, 925cbd1 |
 | Flat timing across the hierarchy (own script) | slack at least 0 | revision A: setup -40.0 ps; hold +8.6 ps (SS), +3.4 ps (FF); shift passes; revision B: setup -50.2 ps, hold -40.5 ps (SS) and -12.6 ps (FF), shift hold -18.2 ps (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
-| Static IR drop, partition share | at most 0.4% | 0.27% (both) | decoder-eco-3; decoder_b-eco-4 |
+| Static IR drop, partition share | at most 0.4% | 0.27% (both) | decoder-rebuild-1 |
 | Static IR drop, top share | at most 1.6% | `highland_a` 0.58% (4.0 mV); `highland_b` 0.54% (highland_b-route-2, 925cbd1) | highland_a-route-2, 3dfb7f5 |
 | DRC and LVS | clean | clean at every level that ran: DRC on the windows that the command samples (`highland_a` 232 of 1,160, `highland_b` 209 of 1,044), LVS by tracing metal to the cells' pins | highland_a-route-2; highland_b-route-2; decoder_b-eco-4; decoder-eco-3 |
 | Scan chains (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops; `highland_a` 20 chains, 40,794 flops with the partitions, on the ECO netlists | decoder-eco-3, 910b4e8; highland_a-route-2, 3dfb7f5 |
