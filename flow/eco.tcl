@@ -268,8 +268,16 @@ foreach net [$block getNets] {
 destroy_wires $signal_nets
 puts "ECO: [llength $signal_nets] nets to route again, $kept unchanged clock nets keep their wires"
 
-# Let a last overflow through to the detailed router (highland_b had one, 23 wires on 22 tracks in the strip)
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/7_eco_congestion.rpt -allow_congestion
+# Let a last overflow through to the detailed router (highland_b had one, 23 wires on 22 tracks in the strip), on
+# the layers' reserve of the global-route stage
+if {[info exists route_layer_adjustments]} {
+  dict for {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
+set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 30}]
+global_route -congestion_iterations $iterations -congestion_report_file $build_dir/7_eco_congestion.rpt \
+  -allow_congestion
 
 # Repair slew and hold again on the new global routes, since the detailed routes follow them far more closely than
 # the old wires that the first repair was timed on (one register's net reached 338 ps after the reroute). The slew

@@ -4,24 +4,26 @@ source flow/lib/load.tcl
 load_design $build_dir/4_cts.odb 1
 set_flow_routing
 
-# Free the upper layers' reserve and pass the last overflows to the detailed router where the level asks for it
-if {[info exists upper_layer_adjustment]} {
-  set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
+# Give layers their own reserve where the level sets one
+if {[info exists route_layer_adjustments]} {
+  dict for {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
 }
-set congestion [expr {[info exists allow_route_congestion] && $allow_route_congestion ? "-allow_congestion" : ""}]
+set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 30}]
 
 # Route globally
-global_route -guide_file $build_dir/5_1_route.guide -congestion_iterations 30 \
-  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose {*}$congestion
+global_route -guide_file $build_dir/5_1_route.guide -congestion_iterations $iterations \
+  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # Repair on the routed estimate, and route the changed nets again
 estimate_parasitics -global_routing
-global_route -start_incremental {*}$congestion
+global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_legal_placement
-global_route -end_incremental {*}$congestion
+global_route -end_incremental
 global_connect
 check_supplies
 

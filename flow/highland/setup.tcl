@@ -87,17 +87,16 @@ set sizing_density 3.5
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
-# Keep a smaller reserve of tracks for detailed routing than the partition, since the top's cells fill only about
-# 40% of its rows and its overflows came from single hot spots, not from overall demand
+# Keep a smaller reserve of tracks for detailed routing than the partition in placement, since the top's cells fill
+# only about 40% of its rows
 set layer_adjustment 0.15
-# Keep no reserve on M6 and M7 in global routing, which the detailed router uses at 8 to 15% of their tracks, and
-# let the last overflows through to it. On the outline of revision A's goal the strip is 7.02 um high, and the
-# traffic across the die's middle found too few horizontal tracks: with the reserve, global routing ended with 168
-# overflows in A and 387 in B, 143 and 350 of them on M6 over the middle partitions; without it on M6 and M7, 45
-# and 31, at the strip's densest 20 um (A) and on M6 rows beside the straps (B)
-set upper_layers M6-M7
-set upper_layer_adjustment 0.0
-set allow_route_congestion 1
+# Global routing keeps a 10% reserve on M2 to M5 and none on M6 and M7, which the top uses at 8 to 15%, and
+# runs 60 rounds against overflow. On the 7.02 um strip of revision A's outline goal, the traffic across the die's
+# middle found too few horizontal tracks: the placer's 15% everywhere and 30 rounds left 168 overflows in A and
+# 387 in B, most on M6 over the middle partitions; these settings left none in either (scratch global routes on
+# the clock stage's databases)
+set route_layer_adjustments {M2-M5 0.10 M6-M7 0.0}
+set congestion_iterations 60
 
 # Clock tree: registers hang on taps of a grid, SRAMs are clocked this far ahead of the registers' mean arrival at
 # SS, and each partition's clock pin is fed by its own line of buffers, reaching the pin by the registers' arrival
