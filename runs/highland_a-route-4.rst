@@ -87,28 +87,37 @@ the die's middle, as route-2's 8.10 um strip did, and global routing moved
 the rest onto M6 over the partitions, where rows beside the supply straps
 have 0 to 4 tracks once the 15% reserve is taken.
 
-Judged on the clock stage's databases by global routing alone (9 minutes
-each, scratch runs), with no reserve on M6 and M7:
+Judged on the clock stage's databases by global routing alone (scratch runs
+at two threads, congestion allowed so that each run reports its count):
 
-====================  ==============  ==============
-Reserve on M6, M7     Revision A      Revision B
-====================  ==============  ==============
-15% (committed)       168 overflows   387 overflows
-0                     45 (18 on M2,   31 (22 on M6)
-                      13 on M4, 12
-                      on M6)
-====================  ==============  ==============
+====================================  ==============  ==============
+Reserve and rounds                    Revision A      Revision B
+====================================  ==============  ==============
+15% on M2 to M7, 30 (committed)       168 overflows   387 overflows
+15% on M2 to M5, none on M6 and M7,   45, 8 min       31, 9 min
+30
+None on M2 to M7, 30                  22, 5 min       16, 6 min
+10% on M2 to M5, none on M6 and M7,   **0**, 8 min    **0**, 11 min
+60
+====================================  ==============  ==============
 
-Without the upper reserve A's last overflows sit in the strip at
-x = 280 to 305 um, the densest placement box (the ring node, counters and
-snapshot registers), by 1 to 5 tracks of 18 to 29, and B's on single M6
-rows beside the straps over ``u_decoder1`` and ``u_decoder2``. M6 and M7
-carry 8 to 15% of their tracks at the top, so the reserve is not needed
-there, and the strip's own hot spot is one that the detailed router can
-clear. Commit 9e82466 therefore routes the top globally with no reserve on
-M6 and M7 and with congestion allowed, and the run went on from the clock
-stage's databases (their inputs are unchanged by that commit, so make was
-told not to rebuild the stages before global routing).
+Without the upper reserve A's last overflows sat in the strip at x = 280 to
+305 um, the densest placement box (the ring node, counters and snapshot
+registers), by 1 to 5 tracks of 18 to 29, and B's on single M6 rows beside
+the straps over ``u_decoder1`` and ``u_decoder2``. M6 and M7 carry 8 to 15%
+of their tracks at the top, so the reserve is not needed there.
+
+The second row was tried first in the flow (commit 9e82466), with the last
+overflows passed to the detailed router. Its repair on the global routes
+then took 28 minutes for slew alone (802 buffers on 246 nets, 251 slew and
+41 capacitance misses) with every incremental route working around the
+overflows, much as run highland_a-route-3's had, and the run was stopped in
+its hold repair after 40 minutes. The flow now uses the last row, with no
+congestion allowed (commit ec40f72), in the global-route stage and in the ECO
+stage's complete global route. The run went on from the clock stage's
+databases, since their inputs are unchanged by either commit; make was told
+not to rebuild the stages before global routing, nor the partitions, whose
+flow those commits leave as it was.
 
 Stages
 ------
