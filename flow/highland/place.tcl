@@ -268,7 +268,9 @@ foreach fence $fences {
 # Distribute scan enable from a buffer at its port to one branch for each region: the two columns, the strip under
 # each partition with the partition's own pin, and the flags' channel end. The ring clock's registers get a branch
 # of their own, since the flow's mode bounds their enable to one core period where the others have ten. Left to
-# repair, the port's net reached the snapshot's clock gates at 416 ps of slew.
+# repair, the port's net reached the snapshot's clock gates at 416 ps of slew. The branch buffers are kept from
+# repair, which otherwise removed every one of them and buffered the merged net again as one tree, whose buffers
+# drove strip registers from the east column and the east column from the strip.
 set ring_enables [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SE"]
 set pitch [expr {($east_edge - $west_edge) / double([llength $partition_boxes])}]
 set branches {}
@@ -294,6 +296,7 @@ dict for {region pins} $branches {
     [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $pins -location $centre \
     -buffer_name scan_en_$region -net_name scan_en_$region
+  set_dont_touch [get_cells scan_en_$region]
   set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
   lappend branch_inputs [get_pins [[$driver getInst] getName]/A]
   puts "Placement: scan enable branch $region drives [llength $pins] pins"
@@ -301,8 +304,10 @@ dict for {region pins} $branches {
 set port [lrange [[[ord::get_db_block] findBTerm scan_en] getFirstPinLocation] 1 2]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $branch_inputs \
   -location [lmap value $port {microns $value}] -buffer_name core_scan_en_buffer -net_name core_scan_en
+set_dont_touch [get_cells core_scan_en_buffer]
 set xs [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
 set ys [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
 set middle [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $ring_enables -location $middle \
   -buffer_name ring_scan_en_buffer -net_name ring_scan_en
+set_dont_touch [get_cells ring_scan_en_buffer]
