@@ -268,9 +268,7 @@ foreach fence $fences {
 # Distribute scan enable from a buffer at its port to one branch for each region: the two columns, the strip under
 # each partition with the partition's own pin, and the flags' channel end. The ring clock's registers get a branch
 # of their own, since the flow's mode bounds their enable to one core period where the others have ten. Left to
-# repair, the port's net reached the snapshot's clock gates at 416 ps of slew. The branch buffers are kept from
-# repair, which otherwise removed every one of them and buffered the merged net again as one tree, whose buffers
-# drove strip registers from the east column and the east column from the strip.
+# repair, the port's net reached the snapshot's clock gates at 416 ps of slew.
 set ring_enables [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SE"]
 set pitch [expr {($east_edge - $west_edge) / double([llength $partition_boxes])}]
 set branches {}
@@ -288,26 +286,50 @@ foreach pin [get_pins -of_objects [get_nets scan_en] -filter "direction == input
   }
   dict lappend branches $region $pin
 }
+# Put each region's enables behind buffers of at most 32 neighbouring pins, kept from repair, and stand the
+# region's branch buffer at its south end in the strip, so that no branch crosses a partition. Left to repair, the
+# branches were rebuilt as trees whose buffers, moved off the partitions, drove the east column from the strip and
+# the strip from the east column, and the global-route stage's wire buffers on those nets found no site (DPL-0036).
+set group_size 32
+set branch_y [microns [expr {$strip_top / 2}]]
 set branch_inputs {}
 dict for {region pins} $branches {
-  set xs [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
-  set ys [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
-  set centre [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
-    [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $pins -location $centre \
+  set axis [expr {$region in {west east north} ? 2 : 1}]
+  set located [lsort -integer -index $axis [lmap pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list $pin $x $y
+  }]]
+  set group_inputs {}
+  set group_xs {}
+  for {set first 0} {$first < [llength $located]} {incr first $group_size} {
+    set group [lrange $located $first [expr {$first + $group_size - 1}]]
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre [list [microns $x] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    set group_pins [lmap item $group {lindex $item 0}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net scan_en -load_pins $group_pins -location $centre \
+      -buffer_name scan_en_${region}_group -net_name scan_en_${region}_group
+    set net [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells [$buffer getName]]
+    lappend group_inputs [get_pins [$buffer getName]/A]
+    lappend group_xs $x
+  }
+  set location [list [microns [expr {[tcl::mathop::+ {*}$group_xs] / [llength $group_xs]}]] $branch_y]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $group_inputs -location $location \
     -buffer_name scan_en_$region -net_name scan_en_$region
-  set_dont_touch [get_cells scan_en_$region]
-  set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
-  lappend branch_inputs [get_pins [[$driver getInst] getName]/A]
-  puts "Placement: scan enable branch $region drives [llength $pins] pins"
+  set branch [[[sta::sta_to_db_pin [lindex $group_inputs 0]] getNet] getFirstOutput]
+  set_dont_touch [get_cells [[$branch getInst] getName]]
+  lappend branch_inputs [get_pins [[$branch getInst] getName]/A]
+  puts "Placement: scan enable branch $region drives [llength $pins] pins through [llength $group_inputs] buffers"
 }
 set port [lrange [[[ord::get_db_block] findBTerm scan_en] getFirstPinLocation] 1 2]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $branch_inputs \
   -location [lmap value $port {microns $value}] -buffer_name core_scan_en_buffer -net_name core_scan_en
-set_dont_touch [get_cells core_scan_en_buffer]
 set xs [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
 set ys [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
 set middle [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $ring_enables -location $middle \
   -buffer_name ring_scan_en_buffer -net_name ring_scan_en
-set_dont_touch [get_cells ring_scan_en_buffer]
