@@ -119,6 +119,35 @@ databases, since their inputs are unchanged by either commit; make was told
 not to rebuild the stages before global routing, nor the partitions, whose
 flow those commits leave as it was.
 
+The last row's run (commit ec40f72) routed both tops globally with no
+overflow (8 and 11 minutes), but its repair on the global routes stopped in
+the legalization that ``repair_design`` runs::
+
+    [INFO DPL-0034] Detailed placement failed on the following 16 instances:
+    [INFO DPL-0035]  wire4212
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+
+(14 cells in B), all wire buffers. The clock stage's database showed why.
+The four longest nets of the top were scan enable nets with 105 to 126 pins
+each, spanning 350 um: ``wire2192`` at x = 200 um in the strip drove 126 SE
+pins of the east column at x = 553 to 563 um, and ``wire2184`` in the east
+column drove 105 SE pins of lane 3's LLR pipeline at x = 180 to 195 um. The
+placement stage had put each region's enables behind a branch buffer, but
+left the branch nets to repair, which built trees over them whose buffers
+landed on the partitions and were moved off them to the nearest rows, far
+from their loads. The global-route repair then buffered those nets along
+paths over the partitions, more than 27 um from any row. A first fix that
+only kept the branch buffers from repair matched no cell (``insert_buffer``
+appends a number to the name it is given) and changed nothing; its run was
+stopped after the clock stage, whose figures equalled the earlier ones.
+
+Commit b7b0f0f builds the distribution as a kept tree: each region's SE pins
+in groups of at most 32 neighbours behind a BUFx4f whose net repair leaves
+alone, and the region's branch buffer at its south end in the strip, so that
+the port's net and every branch stay in the strip or in their column. The
+run started again from the floorplan.
+
 Stages
 ------
 

@@ -293,6 +293,7 @@ foreach pin [get_pins -of_objects [get_nets scan_en] -filter "direction == input
 set group_size 32
 set branch_y [microns [expr {$strip_top / 2}]]
 set branch_inputs {}
+set kept {}
 dict for {region pins} $branches {
   set axis [expr {$region in {west east north} ? 2 : 1}]
   set located [lsort -integer -index $axis [lmap pin $pins {
@@ -313,7 +314,7 @@ dict for {region pins} $branches {
     set net [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet]
     set buffer [[$net getFirstOutput] getInst]
     set_dont_touch [get_nets [$net getName]]
-    set_dont_touch [get_cells [$buffer getName]]
+    lappend kept [$buffer getName]
     lappend group_inputs [get_pins [$buffer getName]/A]
     lappend group_xs $x
   }
@@ -321,7 +322,7 @@ dict for {region pins} $branches {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $group_inputs -location $location \
     -buffer_name scan_en_$region -net_name scan_en_$region
   set branch [[[sta::sta_to_db_pin [lindex $group_inputs 0]] getNet] getFirstOutput]
-  set_dont_touch [get_cells [[$branch getInst] getName]]
+  lappend kept [[$branch getInst] getName]
   lappend branch_inputs [get_pins [[$branch getInst] getName]/A]
   puts "Placement: scan enable branch $region drives [llength $pins] pins through [llength $group_inputs] buffers"
 }
@@ -333,3 +334,6 @@ set ys [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
 set middle [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $ring_enables -location $middle \
   -buffer_name ring_scan_en_buffer -net_name ring_scan_en
+
+# Keep the groups' and branches' buffers once the tree is complete, since a kept pin takes no buffer before it
+set_dont_touch [get_cells $kept]
