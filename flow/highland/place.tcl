@@ -335,5 +335,7 @@ set middle [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [mic
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $ring_enables -location $middle \
   -buffer_name ring_scan_en_buffer -net_name ring_scan_en
 
-# Keep the groups' and branches' buffers once the tree is complete, since a kept pin takes no buffer before it
+# Keep the groups' and branches' buffers once the tree is complete and supplied, since a kept pin takes no buffer
+# before it and global_connect passes kept cells by
+global_connect
 set_dont_touch [get_cells $kept]
