@@ -286,14 +286,13 @@ foreach pin [get_pins -of_objects [get_nets scan_en] -filter "direction == input
   }
   dict lappend branches $region $pin
 }
-# Put each region's enables behind buffers of at most 32 neighbouring pins, kept from repair, and stand the
+# Put each region's enables behind buffers of at most 32 neighbouring pins, on nets kept from repair, and stand the
 # region's branch buffer at its south end in the strip, so that no branch crosses a partition. Left to repair, the
 # branches were rebuilt as trees whose buffers, moved off the partitions, drove the east column from the strip and
 # the strip from the east column, and the global-route stage's wire buffers on those nets found no site (DPL-0036).
 set group_size 32
 set branch_y [microns [expr {$strip_top / 2}]]
 set branch_inputs {}
-set kept {}
 dict for {region pins} $branches {
   set axis [expr {$region in {west east north} ? 2 : 1}]
   set located [lsort -integer -index $axis [lmap pin $pins {
@@ -314,7 +313,6 @@ dict for {region pins} $branches {
     set net [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet]
     set buffer [[$net getFirstOutput] getInst]
     set_dont_touch [get_nets [$net getName]]
-    lappend kept [$buffer getName]
     lappend group_inputs [get_pins [$buffer getName]/A]
     lappend group_xs $x
   }
@@ -322,7 +320,6 @@ dict for {region pins} $branches {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $group_inputs -location $location \
     -buffer_name scan_en_$region -net_name scan_en_$region
   set branch [[[sta::sta_to_db_pin [lindex $group_inputs 0]] getNet] getFirstOutput]
-  lappend kept [[$branch getInst] getName]
   lappend branch_inputs [get_pins [[$branch getInst] getName]/A]
   puts "Placement: scan enable branch $region drives [llength $pins] pins through [llength $group_inputs] buffers"
 }
@@ -334,8 +331,3 @@ set ys [lmap pin $ring_enables {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
 set middle [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net scan_en -load_pins $ring_enables -location $middle \
   -buffer_name ring_scan_en_buffer -net_name ring_scan_en
-
-# Keep the groups' and branches' buffers once the tree is complete and supplied, since a kept pin takes no buffer
-# before it and global_connect passes kept cells by
-global_connect
-set_dont_touch [get_cells $kept]
