@@ -344,13 +344,18 @@ over the partitions where the legalizer cannot reach rows (DPL-0036).
 5. Fence the cells of each box into that box and spread them with the
    placer. A box then has no block inside it.
 6. Distribute scan enable from a buffer at its port to a branch buffer in
-   each region, placed at the middle of the region's enable pins: the west
-   column, the east column, the strip under each partition (with the
-   partition's own ``scan_en`` pin) and the flags' channel end. The ring
+   each region: the west column, the east column, the strip under each
+   partition (with the partition's own ``scan_en`` pin) and the flags'
+   channel end. Each region's enable pins are split, in order along the
+   region, into groups of at most 32, each behind a BUFx4f at the group's
+   middle whose net repair leaves alone, and the branch buffer stands at
+   the region's south end in the strip. The port's net and every branch
+   then stay in the strip or in their own column and channel. The ring
    clock's registers get a branch of their own from the port, since the
    flow's mode bounds their enable to one core period. Left to repair, the
    port's single net reached the snapshot's clock gates with 416 ps of slew
-   (run highland_a-route-2, FF).
+   (run highland_a-route-2, FF), and branches left to repair were rebuilt
+   across the die (run highland_a-route-4).
 
 The core reset is registered seven times from its synchronizer: once for the
 west column (``core_reset_west_reg``), once for the east column
