@@ -34,6 +34,10 @@ highland_b-route-2    925cbd1  sign-off        -47.9     -923     +1.0    0     
 highland_b-route-1    0b1a282  final stage     -235.9    -10,560  -16.0   0         -       2,748
 highland_a-route-3    b41f08c  final stage     -132.7    -391.5   -78.3   0         -       2,817
 highland_b-route-3    b41f08c  global route    -193.4    -2,869   -71.0   2         -       -
+decoder_a-rebuild-1   2b4d065  sign-off        +15.0     0        +2.2    0         0       9,238
+decoder_b-rebuild-1   2b4d065  sign-off        +5.1      0        +2.0    0         0       9,297
+highland_a-route-4    2b4d065  global route    -         -        -       168       -       -
+highland_b-route-4    2b4d065  global route    -         -        -       387       -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -53,3 +57,5 @@ Records:
 * :doc:`decoder_b-eco-4`
 * :doc:`highland_a-route-2`, which also covers highland_b-route-2
 * :doc:`highland_a-route-3`, which also covers highland_b-route-3
+* :doc:`decoder-rebuild-1`, which covers decoder_a-rebuild-1 and decoder_b-rebuild-1
+* :doc:`highland_a-route-4`, which also covers highland_b-route-4

@@ -51,16 +51,14 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Coverage | as the command requires | top (every module) lines 99.9%, branches 99.4%; `decoder_b` 99.8% and 99.4% | highland_a-route-2; decoder_b-eco-4 |
 
 Every figure of the tops comes from their ECO stage's databases, GDS and
-netlists of run highland_a-route-2, through `signoff run` and the project's
-scripts. The later run highland_a-route-3 (buffer trees on the wide nets,
-clock wires kept through the ECO stage's reroute, the clock balance on the
-late arrival) did not reach sign-off: its global routes left A at -68.2 ps
-setup and -78.9 ps hold and B at -193.4 ps and -71.0 ps, its detailed
-routes converged slowly and were stopped, and the buffer trees were taken
-out of the flow again. Its record gives the causes and the next steps. `decoder_a`'s
-database is the one of run decoder-eco-3 (ECO stage of 910b4e8); the ECO
-stage has changed since (a wider slew margin and the fixes for the top) and
-has not been run on it again.
+netlists of run highland_a-route-2, on that run's outline (109,460 um2 in A
+and 101,906 um2 in B, over the specification's goals of 108,000 and 100,880
+um2), through `signoff run` and the project's scripts. Run highland_a-route-4
+puts both tops on outlines within the goals (107,980 and 100,484 um2); its
+record gives the global-route trials on them and the scan enable tree that
+they led to, and it has not reached sign-off yet. Both partitions were
+rebuilt by make from an empty build folder in run decoder-rebuild-1 and pass
+sign-off again, `decoder_a` now with the current ECO stage.
 
 ## RTL freeze
 
