@@ -151,9 +151,40 @@ run started again from the floorplan.
 Stages
 ------
 
-STAGES
+Three more starts found faults in the new placement script and were stopped
+in placement: ``set_dont_touch`` on a group's buffer stopped the branch's
+``insert_buffer`` (RSZ-3006), ``global_connect`` passed the kept buffers by
+(198 supply pins unconnected), and ``repair_design`` stopped on a branch net
+whose loads were kept cells (RSZ-3006). The tree's group nets alone are now
+kept (commit 75d2fb7), and the run went through placement and the clock
+tree:
 
-Not run or not judged
----------------------
+============================  ====================  ====================
+Stage (flow's own figures)    highland_a            highland_b
+============================  ====================  ====================
+Scan enable tree              28 / 24 / 11, 17, 8,  the same, 526 and
+(groups: west / east /        3 / 1; 3,282 pins     347 pins in the
+strips / north)                                     first two strips
+Placement, setup              -34.0 ps              -13.8 ps
+Clock tree, setup / hold      -25.4 / -16.0 ps      -0.8 / +2.0 ps
+Global route                  10 overflows after    no overflow, 15 min
+                              60 rounds, 27 min;
+                              GRT-0116
+Repair on the global routes   not run               DPL-0036 on 17 wire
+                                                    buffers, 12 min in
+============================  ====================  ====================
 
-NOTRUN
+The clock stage's worst paths in A are the ports' input paths (``llr_valid``
+to ``u_framer.u_queue``, -25.4 ps; ``dec_ready`` to ``u_output``, -22.5 ps),
+which the global-route stage's repair has met in every earlier run.
+
+The scan enable nets are no longer among the top's long nets: the longest
+in B's clock-stage database is a 2-pin net of 212 um, and the four 350 um
+scan enable nets are gone. What stops both tops now is the strip's middle.
+The placed cell area in the strip's rows, in 20 um steps of x, is 20 to 30%
+everywhere except x = 220 to 320 um, where it reaches 58, 71, 52, 74 and
+58% in A and 72, 64, 48, 78 and 54% in B. That span holds the ring node,
+the counters and the snapshot's copy registers, with the LLR and decoded
+words passing through. A's 10 overflows lie there (x = 280 to 300 um), and
+at B the global-route repair's wire buffers on the long strip nets found no
+site within the legalizer's 27 um there.
