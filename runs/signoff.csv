@@ -1,18 +1,18 @@
 name,figure,value
 decoder_a,bench_decode_cycles,1200
 decoder_a,bench_frame_interval_cycles,300
-decoder_a,cell_area_um2,9235.83
+decoder_a,cell_area_um2,9237.79
 decoder_a,core_area_um2,21685.7
 decoder_a,die_area_um2,22338.9
 decoder_a,excepted_endpoints,0
 decoder_a,exceptions,1
-decoder_a,hold_slack_ns,0.002296
+decoder_a,hold_slack_ns,0.002249
 decoder_a,period_ns,1
 decoder_a,power_mw,100.102
-decoder_a,setup_slack_ns,0.013375
+decoder_a,setup_slack_ns,0.014954
 decoder_a,synth_cells,60551
 decoder_a,timed_endpoints,39206
-decoder_a,wire_length_um,432669
+decoder_a,wire_length_um,432626
 decoder_b,bench_decode_cycles,1200
 decoder_b,bench_frame_interval_cycles,300
 decoder_b,cell_area_um2,9297.37
