@@ -111,6 +111,15 @@ set strip_cuts [list $west_edge $east_edge]
 for {set index 1} {$index < [llength $spans]} {incr index} {
   lappend strip_cuts [expr {([lindex $spans [expr {$index - 1}] 1] + [lindex $spans $index 0]) / 2}]
 }
+
+# Cut it again every strip_box_width, so that each box's room holds its fill locally; under one box a partition
+# wide, the placer packed the ring node, counters and snapshot copies to 52 to 78% over x = 220 to 320 um while
+# the rest of the strip held 20 to 30%, and global routing or the legalizer after repair ran out of room there
+set channel_cuts $strip_cuts
+for {set cut [expr {$west_edge + [dbu $strip_box_width]}]} {$cut < $east_edge} {incr cut [dbu $strip_box_width]} {
+  set gap [tcl::mathfunc::min {*}[lmap other $channel_cuts {expr {abs($cut - $other)}}]]
+  if {$gap > [dbu 5.0]} { lappend strip_cuts $cut }
+}
 set site [dbu $site_width]
 foreach box [free_boxes] {
   lassign $box x1 y1 x2 y2
