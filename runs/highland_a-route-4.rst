@@ -188,3 +188,22 @@ the counters and the snapshot's copy registers, with the LLR and decoded
 words passing through. A's 10 overflows lie there (x = 280 to 300 um), and
 at B the global-route repair's wire buffers on the long strip nets found no
 site within the legalizer's 27 um there.
+
+Strip boxes of 20 um
+--------------------
+
+Commit 017d305 cuts the strip into placement boxes every 20 um as well as at
+the channel middles, so that each box's room (the placement density less
+15%) caps its fill locally. Placement and the clock tree then came out:
+
+============================  ====================  ====================
+Stage (flow's own figures)    highland_a            highland_b
+============================  ====================  ====================
+Placement, setup              +25.7 ps              -74.1 ps
+Clock tree, setup / hold      +18.8 / +9.3 ps       +13.2 / +8.8 ps
+Strip fill, x = 240 to 280    73% and 63%           73% and 68%
+============================  ====================  ====================
+
+The registers and logic moved into the boxes keep to their room, but the
+placement stage's repair buffers (about 1,700) and the clock stage's cells
+join no box and still gather at the middle, so the peak fell only from 78%.
