@@ -207,3 +207,24 @@ Strip fill, x = 240 to 280    73% and 63%           73% and 68%
 The registers and logic moved into the boxes keep to their room, but the
 placement stage's repair buffers (about 1,700) and the clock stage's cells
 join no box and still gather at the middle, so the peak fell only from 78%.
+
+Both tops then routed globally with no overflow (7 and 6 minutes, against
+27 minutes and 10 overflows before). The repair on the global routes ran for
+41 minutes in A and stopped again in its legalization, now on 2 wire buffers
+(``wire3840``, ``wire3724``) where the earlier runs had 16 and 17. In B the
+same repair was still running after 52 minutes when the run was stopped at
+the end of the session. The cause is confirmed as local room, not routing:
+what remains is to keep the unfenced cells (the placement repair's buffers
+and the global-route repair's wire buffers) from the strip's middle, for
+example by giving the placement repair the same boxes or by repairing long
+strip nets before the fences are released, and to judge that at global
+route.
+
+Not run
+-------
+
+Detailed routing, the final and ECO stages, ``signoff run`` and the
+project's layout scripts on either top, the B-against-A proof of the tops,
+frame time on the final netlists, and the hand-off views. The tops' figures
+in the README and in ``signoff/pending`` remain those of run
+highland_a-route-2 on its larger outline.
