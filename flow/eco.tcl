@@ -43,25 +43,6 @@ if {[file exists flow/$block_name/boxes.tcl]} {
   source flow/$block_name/boxes.tcl
 }
 
-# Cells whose box overlaps a hardened block or macro
-proc over_blocks {insts} {
-  set blocks [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
-  }]
-  set over {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    foreach block $blocks {
-      if {[$box xMin] < [$block xMax] && [$box xMax] > [$block xMin] && [$box yMin] < [$block yMax] &&
-          [$box yMax] > [$block yMin]} {
-        lappend over $inst
-        break
-      }
-    }
-  }
-  return $over
-}
-
 # Legalize with the cells that are unchanged since a snapshot locked, so that only new and resized cells move
 proc legalize_changed {snapshot} {
   set locked {}
@@ -79,12 +60,8 @@ proc legalize_changed {snapshot} {
 
   # Move the new cells that repair put over a block into the nearest rows, since the legalizer looks only 100 rows
   # away and one repeater over a partition of the top stopped it (DPL-0036)
-  if {[llength [info procs move_into_boxes]]} {
-    set boxes [free_boxes]
-    set room [box_room $boxes $::repair_fill]
-    set over [over_blocks $free]
-    lassign [move_into_boxes $over $boxes [lsearch -all $boxes *] room] moved
-    puts "Placement: $moved new cells moved off the blocks"
+  if {[llength [info procs move_off_blocks]]} {
+    puts "Placement: [move_off_blocks $free $::repair_fill] new cells moved off the blocks"
   }
 
   # Search 100 um by 60 um for a site, since a repeater in a full channel between two partitions of the top found

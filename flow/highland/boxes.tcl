@@ -86,3 +86,30 @@ proc move_into_boxes {cells boxes indexes room_name} {
   }
   return [list $moved $members]
 }
+
+# Cells whose box overlaps a hardened block or macro
+proc over_blocks {insts} {
+  set blocks [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+  }]
+  set over {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach block $blocks {
+      if {[$box xMin] < [$block xMax] && [$box xMax] > [$block xMin] && [$box yMin] < [$block yMax] &&
+          [$box yMax] > [$block yMin]} {
+        lappend over $inst
+        break
+      }
+    }
+  }
+  return $over
+}
+
+# Move those of the given cells that stand over a block into the nearest rows with room, and return their count
+proc move_off_blocks {insts fill} {
+  set boxes [free_boxes]
+  set room [box_room $boxes $fill]
+  lassign [move_into_boxes [over_blocks $insts] $boxes [lsearch -all $boxes *] room] moved
+  return $moved
+}
