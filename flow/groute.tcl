@@ -20,23 +20,45 @@ global_route -guide_file $build_dir/5_1_route.guide -congestion_iterations $iter
 proc stamp {step} { puts "Time: $step at [clock format [clock seconds] -format %H:%M:%S -gmt 1]" }
 stamp "global route done"
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-stamp "repair_design done"
-repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
-stamp "repair_timing done"
 
 # A level with hardened blocks has rows only beside them: move the repair cells that stand over a block into the
 # nearest rows with room, and search as far as the ECO stage does, since the top's wire buffers over its
 # partitions found no site within the legalizer's default 27 um (DPL-0036)
-if {[file exists flow/$block_name/boxes.tcl]} {
-  source flow/$block_name/boxes.tcl
-  puts "Placement: [move_off_blocks [movable_cells] $repair_fill] repair cells moved off the blocks"
-  detailed_placement -max_displacement {100 60}
-} else {
-  detailed_placement
+proc legalize_repairs {} {
+  global block_name repair_fill
+  if {[file exists flow/$block_name/boxes.tcl]} {
+    source flow/$block_name/boxes.tcl
+    puts "Placement: [move_off_blocks [movable_cells] $repair_fill] repair cells moved off the blocks"
+    detailed_placement -max_displacement {100 60}
+  } else {
+    detailed_placement
+  }
+  check_legal_placement
 }
-check_legal_placement
+
+if {[info exists hardened_blocks] && [llength $hardened_blocks]} {
+  # A level with hardened blocks repairs each kind on the first routes and routes the changed nets once after it:
+  # in the incremental mode every new repeater routes its nets again with the congestion rounds, and the top's
+  # repair_design ran for over 50 minutes on one thread in that mode. The partitions keep the incremental order
+  # with which they were signed off.
+  repair_design
+  stamp "repair_design done"
+  global_route -start_incremental
+  legalize_repairs
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  stamp "repair_timing done"
+  global_route -start_incremental
+  legalize_repairs
+} else {
+  global_route -start_incremental
+  repair_design
+  stamp "repair_design done"
+  repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  stamp "repair_timing done"
+  legalize_repairs
+}
 global_route -end_incremental
 global_connect
 check_supplies
