@@ -12,14 +12,7 @@ if {[info exists route_layer_adjustments]} {
 }
 set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 30}]
 
-# Route globally
-global_route -guide_file $build_dir/5_1_route.guide -congestion_iterations $iterations \
-  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
-
-# Repair on the routed estimate, and route the changed nets again
 proc stamp {step} { puts "Time: $step at [clock format [clock seconds] -format %H:%M:%S -gmt 1]" }
-stamp "global route done"
-estimate_parasitics -global_routing
 
 # A level with hardened blocks has rows only beside them: move the repair cells that stand over a block into the
 # nearest rows with room, and search as far as the ECO stage does, since the top's wire buffers over its
@@ -36,30 +29,33 @@ proc legalize_repairs {} {
   check_legal_placement
 }
 
-if {[info exists hardened_blocks] && [llength $hardened_blocks]} {
-  # A level with hardened blocks repairs each kind on the first routes and routes the changed nets once after it:
-  # in the incremental mode every new repeater routes its nets again with the congestion rounds, and the top's
-  # repair_design ran for over 50 minutes on one thread in that mode. The partitions keep the incremental order
-  # with which they were signed off.
+# A level with hardened blocks repairs on the placement estimate before it routes: on the routed estimate each new
+# repeater routes its nets again at once, in maze rounds on one thread, and the top's repair_design had not ended
+# after 50 minutes that way. The ECO stage repairs it on the extracted layout. The partitions keep the repair on
+# the routed estimate with which they were signed off.
+set repair_before_routing [expr {[info exists hardened_blocks] && [llength $hardened_blocks]}]
+if {$repair_before_routing} {
+  estimate_parasitics -placement
   repair_design
-  stamp "repair_design done"
+  repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  legalize_repairs
+  stamp "repair on the placement estimate done"
+}
+
+# Route globally
+global_route -guide_file $build_dir/5_1_route.guide -congestion_iterations $iterations \
+  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+stamp "global route done"
+
+# Repair on the routed estimate, and route the changed nets again
+if {!$repair_before_routing} {
+  estimate_parasitics -global_routing
   global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
   legalize_repairs
   global_route -end_incremental
-  estimate_parasitics -global_routing
-  repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  stamp "repair_timing done"
-  global_route -start_incremental
-  legalize_repairs
-} else {
-  global_route -start_incremental
-  repair_design
-  stamp "repair_design done"
-  repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  stamp "repair_timing done"
-  legalize_repairs
 }
-global_route -end_incremental
 global_connect
 check_supplies
 
