@@ -539,7 +539,12 @@ fill, and the ECO stage. The ECO stage balances the top's clock structure on
 the extracted layout, repairs slew, setup and hold on the extracted
 parasitics, routes every signal net again from fresh global routes, repairs
 slew and hold once more on those global routes, and then routes in detail.
-``decoder_a`` (run ``decoder-eco-3``) and ``decoder_b`` (run
+The top's global-route stage repairs on the placement estimate before it
+routes, since on the routed estimate each new repeater routed its nets again
+in maze rounds on one thread (over 50 minutes without an end, run
+``highland_a-route-5``), and it moves repair cells that stand over a
+partition into the rows beside it before legalizing, as the placement and
+ECO stages do. ``decoder_a`` (run ``decoder-eco-3``) and ``decoder_b`` (run
 ``decoder_b-eco-4``) pass ``signoff run``.
 
 Run ``highland_a-route-3`` took both tops through buffer trees on the

@@ -213,12 +213,12 @@ Both tops then routed globally with no overflow (7 and 6 minutes, against
 41 minutes in A and stopped again in its legalization, now on 2 wire buffers
 (``wire3840``, ``wire3724``) where the earlier runs had 16 and 17. In B the
 same repair was still running after 52 minutes when the run was stopped at
-the end of the session. The cause is confirmed as local room, not routing:
-what remains is to keep the unfenced cells (the placement repair's buffers
-and the global-route repair's wire buffers) from the strip's middle, for
-example by giving the placement repair the same boxes or by repairing long
-strip nets before the fences are released, and to judge that at global
-route.
+the end of the session. The cause was read at the time as local room in the
+strip's middle, but the failing cells' places were not looked up. Run
+highland_a-route-5 found another cause: the global-route stage, unlike the
+placement and ECO stages, did not move repair cells that stand over a
+partition to the rows beside it before legalizing, and over a partition the
+legalizer's default search of 27 um reaches no row.
 
 Not run
 -------
