@@ -270,7 +270,14 @@ legalize_changed $rerouted
 # hold buffers beside one partition's pins left 27 of them (GRT-0232)
 global_route -end_incremental -allow_congestion
 puts "ECO: [llength [changed_cells $rerouted]] cells changed on the new global routes"
-detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A level with hardened blocks stops after 32 rounds, since the top's detailed route reached its last 3 violations
+# by round 33 and then stood through 10 rounds of up to 10 minutes each on one thread (run highland_a-route-5);
+# what is left is reported and stays a sign-off miss
+set rounds {-droute_end_iter 64}
+if {[info exists hardened_blocks] && [llength $hardened_blocks]} {
+  set rounds {-droute_end_iter 32 -drc_report_iter_step 8}
+}
+detailed_route -output_drc $build_dir/7_eco_drc.rpt {*}$rounds -verbose 1
 report_route_faults $build_dir/7_eco_drc.rpt
 
 # Fill, write the database and its hand-off files before extraction, which drops the router's patches
