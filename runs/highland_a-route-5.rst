@@ -62,3 +62,30 @@ what the next stage starts from. The cause of the difference was not found;
 the stage's summary is not used as a figure here. The hold misses of the
 fresh read are the snapshot's hold registers under their clock gate and
 lane pipeline registers at FF, which the ECO stage's hold repair takes.
+
+Detailed route
+--------------
+
+The route stage's first run (commit c8abd12, 64 rounds as in the partitions)
+converged in both tops and then stalled:
+
+==================  ==============================  ==============================
+Round               highland_a                      highland_b
+==================  ==============================  ==============================
+0                   22,060 violations               21,516
+10                  354                             390
+12                  159                             85
+17                  38                              31 (round 16)
+27                  not read                        11
+33 to 43            3, unchanged                    not reached
+==================  ==============================  ==============================
+
+From round 13 on, the router's guide-tile and stubborn-tile rounds ran on
+one thread, 5 to 10 minutes each (``DRT-0267 cpu time = 00:08:56, elapsed
+time = 00:08:52``), and A's last 3 violations stood through 10 of them. Both
+runs were stopped after 95 minutes, A in round 43 and B in round 27. Since
+the ECO stage routes every signal net of the top again, the route stage only
+has to give the extraction that the ECO stage balances and repairs on: the
+top's route stage now stops after 24 rounds and its ECO stage after 32, and
+both write their violations every 8 rounds (commit 7747eb3). The partitions'
+commands are unchanged.
