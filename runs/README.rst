@@ -38,6 +38,8 @@ decoder_a-rebuild-1   2b4d065  sign-off        +15.0     0        +2.2    0     
 decoder_b-rebuild-1   2b4d065  sign-off        +5.1      0        +2.0    0         0       9,297
 highland_a-route-4    2b4d065  global route    -         -        -       168       -       -
 highland_b-route-4    2b4d065  global route    -         -        -       387       -       -
+highland_a-route-5    7747eb3  final stage     -909.8    -18,504  -321.5  0         -       -
+highland_b-route-5    7747eb3  global route    -611.3    -13,039  -349.0  0         -       -
 highland_a-route-4    017d305  global route    +18.8     0        +9.3    0         -       -
 highland_b-route-4    017d305  global route    +13.2     0        +8.8    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
@@ -61,3 +63,4 @@ Records:
 * :doc:`highland_a-route-3`, which also covers highland_b-route-3
 * :doc:`decoder-rebuild-1`, which covers decoder_a-rebuild-1 and decoder_b-rebuild-1
 * :doc:`highland_a-route-4`, which also covers highland_b-route-4
+* :doc:`highland_a-route-5`, which also covers highland_b-route-5

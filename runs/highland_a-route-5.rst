@@ -89,3 +89,98 @@ has to give the extraction that the ECO stage balances and repairs on: the
 top's route stage now stops after 24 rounds and its ECO stage after 32, and
 both write their violations every 8 rounds (commit 7747eb3). The partitions'
 commands are unchanged.
+
+The route stage ran again with the cap (commit 7747eb3). A's route ended
+after 24 rounds with 6 violations (``5_2_route_drc.rpt``), all in the strip
+between x = 215 and 331 um: four M3 spacings to the rails and two M2 shorts.
+The reports of rounds 8 and 16 had 525 and 38 in A, and round 8 had 653 in
+B, 90% of them in the strip between x = 200 and 340 um (M2 253, M4 139, M3
+70 in A). B was again in its single-thread guide-tile rounds at 82
+violations (round 15) when the run was stopped (below).
+
+Final stage of highland_a: the real cause
+-----------------------------------------
+
+::
+
+    Timing final: setup WNS -909.8 ps, TNS -18504.5 ps, hold WNS -321.5 ps
+
+The global-route stage's own summary (-610.6 / -267.0 ps) was right, and the
+fresh read above was not: the paths are the same. The worst setup path runs
+from ``counts[19]_reg`` through the counter logic in the strip's middle, and
+its nets carry far more wire than their pins span:
+
+=====================================  ==========  ==============  ============
+Net (extracted, final stage)           Pins        Pins' span      Wire cap
+=====================================  ==========  ==============  ============
+``counts[19]_reg/QN`` (``_01293_``)    5           61 um           59.4 fF
+``_12639_/Y`` (``_04823_``)            4           52 um           77.2 fF
+``clknet_1_1_0_u_snapshot.hold_clk``   9           26 um           62.6 fF
+``clknet_0_u_snapshot.hold_clk``       3           50 um           75.1 fF
+=====================================  ==========  ==============  ============
+
+At about 0.2 fF/um each of these carries some 300 to 400 um of wire. The
+worst hold path is the snapshot's gated clock: its subtree under
+``u_snapshot.u_hold_gate`` adds 160 ps a level through two such nets, so the
+hold registers are clocked 464 ps after the counters that feed them.
+
+A count over the global-route database's guides shows the same at the
+stage that caused it (guide length against the pins' half perimeter, nets
+over 5 um):
+
+==================================  ==================  ==================
+Global routes                       highland_a          highland_b
+==================================  ==================  ==================
+Nets routed over 3 x HPWL + 20 um   251 of 16,084       318 of 16,008
+Extra guide length                  46,570 um           68,928 um
+Of them, centred in the strip at    164                 225
+x = 200 to 320 um
+Longest                             ``_00196_``, 106    ``clk_trunk_net``
+                                    um span, 669 um     among them in A
+                                    routed              (107 to 479 um)
+==================================  ==================  ==================
+
+The global router meets the overflow-free result that the 10% reserve on M2
+to M5 and 60 rounds gave (run highland_a-route-4) by sending the strip
+middle's local nets round the congestion, up and over the partitions. The
+7.02 um strip of the goal outline does not carry its middle: the LLR words
+to the east partitions and the decoded words from the west ones cross there
+on top of the ring node, counters and snapshot registers, and the local
+nets lose. The detailed route's last violations sit in the same place.
+
+The ECO stage of A was stopped after its clock balance (which put the taps
+at 775.6 to 799.7 ps), and B's route stage in its 15th round, since neither
+could give a database for sign-off: the setup and hold misses above come
+from wire, which the ECO stage's repair cannot take back.
+
+Trials on the cause
+-------------------
+
+Each was judged by a scratch global route on A's clock-stage database (the
+same repair before routing, four threads), with the guide count above:
+
+=======================================  ============  ===========  ==========  ===========
+Global route                             Overflow      Setup (SS)   Hold        Nets sent
+                                                                                round
+=======================================  ============  ===========  ==========  ===========
+10% on M2 to M5, none above, 60 rounds   0, 7.3 min    -610.6 ps    -267.0 ps   251
+(the flow; the same with 30 rounds and
+congestion allowed, which ended at 0)
+No reserve on any layer, 60 rounds       0, 3.9 min    -443.4 ps    -183.4 ps   210
+=======================================  ============  ===========  ==========  ===========
+
+Taking the reserve off eases the detours but leaves most of them: the
+strip's middle lacks tracks, not the router a setting.
+
+A taller strip within the goal was tried next in a scratch floorplan: the
+strip at 36% fill (8.10 um, route-2's height) and the columns' logic room
+at 60% fill in place of 45%, since route-2 measured the columns' rows at 19%
+and 30% while the strip is the bottleneck. The outline came to 562.19 x
+191.70 um in A (107,772 um2, goal 108,000) and 562.19 x 178.47 um in B
+(100,334 um2, goal 100,880). Its placement stopped in the boxes' spreading::
+
+    [INFO GPL-0033] ---- Initialize Nesterov Region: box_42
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
+
+``box_42`` (x = 463.6 to 483.6 um of the strip) held 66 INVx1 cells, 2.9
+um2, in 151 um2; a smaller initial density penalty gave the same error.

@@ -44,9 +44,9 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 43.0% routed, since the columns got the logic room that global routing needed | decoder-eco-3; highland_a-route-2 |
 | Utilization, revision B (own script) | 55% partition, 54% top | 56.1% partition; top 45.9% routed | decoder_b-eco-4; highland_b-route-2 |
 | B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 213 west, south and east pins exact; the four flags on B's north edge (ECO-stage databases) | highland_b-route-2 |
-| Die area, goal of the specification | `decoder_a` 22,620, `decoder_b` 21,110, `highland_a` 108,000, `highland_b` 100,880 um2 at most | partitions 22,339 and 20,710 um2 (sign-off goals pass); tops 109,460 and 101,906 um2 routed (over); the goal outlines of 107,980 and 100,484 um2 are placed and clocked but not yet routed | decoder-rebuild-1, 2b4d065; highland_a-route-2, 3dfb7f5; highland_a-route-4, 017d305 |
+| Die area, goal of the specification | `decoder_a` 22,620, `decoder_b` 21,110, `highland_a` 108,000, `highland_b` 100,880 um2 at most | partitions 22,339 and 20,710 um2 (sign-off goals pass); tops 109,460 and 101,906 um2 routed (over); the goal outlines of 107,980 and 100,484 um2 route globally with no overflow, but only by sending 251 (A) and 318 (B) of the strip middle's nets round the congestion, and A's final stage then reads setup -909.8 ps and hold -321.5 ps at SS, so neither has a database for sign-off | decoder-rebuild-1, 2b4d065; highland_a-route-2, 3dfb7f5; highland_a-route-5, 7747eb3 |
 | Channels between partitions | at most 10 um | 3.24 um | highland_a-route-2 |
-| Global routing overflow, tops | none | 0 in both revisions on route-2's outline, and 0 in both on the goal outlines with 20 um strip boxes; the repair after it then stopped in legalization on 2 wire buffers in A and had not ended in B | highland_a-route-2; highland_a-route-4, 017d305 |
+| Global routing overflow, tops | none | 0 in both revisions on route-2's outline; 0 in both on the goal outlines (7.5 and 10.2 minutes), with the strip middle's local nets routed up to six times their span (see the die-area row) | highland_a-route-2; highland_a-route-5, 7747eb3 |
 | Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_b-eco-4, 5d87e90 |
 | Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out. Top 28 of 30 and 19 of 20 in control logic, with three survivors. A test kills the snapshot hold gate's enable inverted at its pin (the ring test's core resets during a snapshot). A proof of `make formal` (see Formal proofs) answers each survivor: lane 2's reset copy stuck at 0 by `lane_reset`, the snapshot's `capture` inverted in the hold gate's enable by `snapshot_hold`, and the check memory's `staged_first` load condition inverted by `staged_first`. The core reset sweep over decoder 2's streams does not kill the first, since every word in a lane pipeline leaves it before the units around it leave a 16-cycle reset (with the sweep's resets cut to 3 or 4 cycles it does). Still open: the mutant check counts all three as survivors, and the proofs rest on facts about the units around each mutant that are read from their RTL and listed with the proofs | decoder_b-eco-4; decoder_a-mutants-1, 53f52e5; top's mutant run with the core reset sweep, on 2b4d065's RTL |
 | Coverage | as the command requires | top (every module) lines 99.9%, branches 99.4%; `decoder_b` 99.8% and 99.4% | highland_a-route-2; decoder_b-eco-4 |
@@ -57,7 +57,12 @@ and 101,906 um2 in B, over the specification's goals of 108,000 and 100,880
 um2), through `signoff run` and the project's scripts. Run highland_a-route-4
 puts both tops on outlines within the goals (107,980 and 100,484 um2); its
 record gives the global-route trials on them and the scan enable tree that
-they led to, and it has not reached sign-off yet. Both partitions were
+they led to. Run highland_a-route-5 routed both globally with no overflow
+and took A to its final stage, which showed why the goal outline does not
+close yet: its 7.02 um strip does not carry the traffic across the die's
+middle, and the global router met it by routing the middle's own nets up to
+six times their span (setup -909.8 ps, hold -321.5 ps at SS). Neither top has
+a database for sign-off on the goal outline. Both partitions were
 rebuilt by make from an empty build folder in run decoder-rebuild-1 and pass
 sign-off again, `decoder_a` now with the current ECO stage.
 
