@@ -183,4 +183,42 @@ and 30% while the strip is the bottleneck. The outline came to 562.19 x
     [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
 
 ``box_42`` (x = 463.6 to 483.6 um of the strip) held 66 INVx1 cells, 2.9
-um2, in 151 um2; a smaller initial density penalty gave the same error.
+um2, in 151 um2; a smaller initial density penalty gave the same error in A
+(revision B placed with it). Holding the cells of boxes filled under 5% in
+place while the others spread (509 cells in A) let A place. Both then ran to
+global route in the scratch folder:
+
+=================================  ==================  ==================
+8.10 um strip, columns at 60%      highland_a          highland_b
+=================================  ==================  ==================
+Placement, setup                   +22.7 ps            -3.2 ps
+Clock tree, setup / hold           -1.9 / +12.6 ps     +19.7 / +13.4 ps
+Global route                       0 overflow, 6.5     0 overflow, 5.9
+                                   min                 min
+Setup / hold at global route       -394.1 / -112.3 ps  -383.8 / -153.4 ps
+Nets sent round (7.02 um strip)    245 (251)           231 (318)
+Extra guide length                 44,536 um (46,570)  40,738 um (68,928)
+=================================  ==================  ==================
+
+One more row of strip (1.08 um) takes a third off the misses but leaves the
+detours at x = 240 to 300 um almost as they were (146 nets in A, 143 in B).
+By the driver's name the nets sent round in A are the lane pipelines'
+registers and their logic (44), unnamed logic (41), the ``counts`` registers
+(29), the snapshot's ``snapshot_values`` copies (18) and the LLR pipeline
+registers (8), with single scan enable groups and ring node registers. The
+strip's middle holds more pins than its 7 to 8 um of rows can bring up to
+the free tracks above the partitions, since every net that leaves the strip
+climbs within it. The floorplan change was therefore not taken into the
+flow. The next step is to take demand out of the middle: the counters, the
+snapshot copies and the ring node moved out of the strip (for example into
+the middle channel or beside the columns), so that only the lane pipelines
+cross there, judged at global route by this count.
+
+Not run
+-------
+
+The ECO stage, GDS, ``signoff run`` and the project's layout scripts on
+either top, the B-against-A proof of the tops, frame time on the final
+netlists, and the hand-off views. The tops' sign-off figures in the README
+and in ``signoff/pending`` remain those of run highland_a-route-2 on its
+larger outline.
