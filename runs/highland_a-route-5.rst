@@ -209,10 +209,44 @@ registers (8), with single scan enable groups and ring node registers. The
 strip's middle holds more pins than its 7 to 8 um of rows can bring up to
 the free tracks above the partitions, since every net that leaves the strip
 climbs within it. The floorplan change was therefore not taken into the
-flow. The next step is to take demand out of the middle: the counters, the
-snapshot copies and the ring node moved out of the strip (for example into
-the middle channel or beside the columns), so that only the lane pipelines
-cross there, judged at global route by this count.
+flow.
+
+The event counters were tried next, on the committed 7.02 um strip. The
+``counts``, ``u_snapshot.hold`` and ``snapshot_values`` registers (144
+each) are nine 16-bit counters: ``done`` of each lane, ``fail`` of each lane
+and the short-frame count. The scratch placement put each lane's two
+counters and their snapshot copies (96 registers) into the strip's boxes
+under that lane's partition, leaving the short-frame counter and the ring
+node in the middle:
+
+====================================  ==================  ==================
+Lane counters under their partitions  highland_a          highland_b
+====================================  ==================  ==================
+Placement, setup                      +30.9 ps            not read
+Clock tree, setup / hold              +16.3 / +6.9 ps     +11.7 / +3.2 ps
+Global route                          0 overflow, 16.3    0 overflow, 18.3
+                                      min                 min
+Setup / hold at global route          -251.7 / -103.6 ps  -159.2 / -554.2 ps
+Setup TNS at global route             -19,214 ps          -3,153 ps
+Nets sent round (committed flow)      256 (251)           290 (318)
+====================================  ==================  ==================
+
+The worst setup and (in A) hold misses fell, but the detours only moved west
+(90 nets centred at x = 240 um and 41 at x = 200 um in A, under
+``u_decoder1``), the global route took twice as long, A's total setup miss
+tripled and B's hold miss grew to -554.2 ps. Together with the 8.10 um strip
+the placement stopped in the boxes' spreading in both revisions
+(``GPL-0305 RePlAce diverged during gradient descent calculation``). Neither
+change was taken into the flow.
+
+What these trials show is that the strip under the two middle partitions
+holds more pins than its rows can bring up to the tracks above the
+partitions, whichever of its registers are moved along it. The next step is
+a floorplan in which the strip is not the only place for the top's logic
+between the columns: for example a band of rows above the partitions or a
+wider middle channel for the counters, snapshot and ring node, with the die
+area given back by the columns (which route-2 measured at 19% and 30%
+fill), judged at global route by the detour count above.
 
 Not run
 -------
