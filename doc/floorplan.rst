@@ -219,10 +219,16 @@ two west partitions all cross the die's middle, and at 8.10 um (run
 highland_a-route-2) they fitted. At 7.02 um global routing moved part of
 that traffic onto M6 over the middle partitions, where the straps leave few
 tracks in some rows, and ended with 168 overflows in A and 387 in B (run
-highland_a-route-4). The top's global route therefore keeps no reserve on M6
-and M7, which are 8 to 15% used, and passes the last overflows at the
-strip's densest point to the detailed router (``upper_layer_adjustment`` and
-``allow_route_congestion`` in ``flow/highland/setup.tcl``).
+highland_a-route-4). The top's global route therefore keeps a 10% reserve on
+M2 to M5 and none on M6 and M7, which are 8 to 15% used, and runs 60 rounds
+against overflow (``route_layer_adjustments`` and ``congestion_iterations``
+in ``flow/highland/setup.tcl``). That ends with no overflow in either
+revision, but only because the router sends some 250 (A) to 320 (B) of the
+strip middle's own nets round the congestion, up to six times their span,
+and the final stage of A then misses setup by 909.8 ps and hold by 321.5 ps
+on those nets (run highland_a-route-5). Neither one more row of strip nor
+the lane counters moved under their partitions removed the detours (the
+same record), so the strip of the goal outline is an open item.
 The columns' registers are matched by name in ``flow/highland/setup.tcl``
 (``column_registers``): the framer, the frame store, the slot readers with
 their output registers, the short-frame flags and ``llr_ready`` in the west,
