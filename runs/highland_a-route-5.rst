@@ -5,9 +5,10 @@ Both tops on the goal outline (107,980 um2 in A, 100,484 um2 in B) from the
 floorplan onwards, with the flow of run highland_a-route-4 and the global-
 route stage changed as below (commits 254752f to c8abd12). Seven threads for
 each top, side by side. The partitions are those of run decoder-rebuild-1:
-make was told not to rebuild their global-route and ECO stages, whose
-commands these commits leave as they were (the partitions' branch of the
-stage is the old sequence). This record also covers ``highland_b-route-5``.
+make was told not to rebuild their global-route, route and ECO stages,
+whose commands these commits leave as they were (the partitions' branch of
+each changed stage is the old sequence of commands), so a clean build is
+expected to give the same partitions; that was not run. This record also covers ``highland_b-route-5``.
 
 The global-route stage's repair
 -------------------------------
