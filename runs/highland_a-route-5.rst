@@ -50,19 +50,18 @@ Repair before routing         34 buffers on 20      34 buffers on 21
 Cells moved off partitions    14                    15
 Global route                  no overflow, 7.5 min  no overflow, 10.2 min
 Whole stage                   9.2 min               11.6 min
-Setup / hold, fresh read of   +28.0 / -62.0 ps      +32.4 / -78.6 ps
-the saved database (SS / FF)
+Setup / hold, the stage's     -610.6 / -267.0 ps    -611.3 / -349.0 ps
+own summary (SS)
 ============================  ====================  ====================
 
 The stage's own summary, printed in the same session after the route, read
 setup -610.6 ps (``counts[19]_reg`` to ``counts[31]_reg``, with the
 register's output at 287 ps into four loads) and hold -267.0 ps in A, and
 -611.3 / -349.0 ps in B. A fresh session that read the saved database and
-its guides and estimated from them read the figures in the table, which is
-what the next stage starts from. The cause of the difference was not found;
-the stage's summary is not used as a figure here. The hold misses of the
-fresh read are the snapshot's hold registers under their clock gate and
-lane pipeline registers at FF, which the ECO stage's hold repair takes.
+the guides back (``read_guides``) and estimated from them read +28.0 ps
+setup and -62.0 ps hold (at FF) in A, +32.4 and -78.6 ps in B. The final stage below shows that the stage's own summary was
+the right one; why the estimate from the guides read back is so much better
+was not found, and that reading is not used as a figure anywhere else.
 
 Detailed route
 --------------
