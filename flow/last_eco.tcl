@@ -22,6 +22,67 @@ proc slew_violators {name} {
   return $count
 }
 
+# Global route against half-perimeter of the nets that a round routes again, with the nets that go furthest round,
+# so that a detour shows before the detailed route
+proc report_route_detours {names output} {
+  global build_dir
+  set file $build_dir/${output}_detours.txt
+  report_wire_length -net $names -global_route -file $file
+  set block [ord::get_db_block]
+  set rows {}
+  set routed 0.0
+  set half 0.0
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match "tool net *" $line]} {
+      continue
+    }
+    if {![regexp {^grt: (\S+) ([0-9.]+) [0-9]+$} $line -> name length]} {
+      error "Last ECO: unparsed line in the global route's wire lengths: $line"
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "Last ECO: no net $name in the database"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]\
+      - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set routed [expr {$routed + $length}]
+    set half [expr {$half + $hpwl}]
+    lappend rows [list [expr {$length - $hpwl}] $length $hpwl $name]
+  }
+  close $channel
+  set rows [lsort -real -decreasing -index 0 $rows]
+  set far 0
+  foreach row $rows {
+    if {[lindex $row 0] > 100.0} {
+      incr far
+    }
+  }
+  puts [format "Last ECO: %d nets global-routed in %.0f um for %.0f um of half-perimeter, %d of them over 100 um round" \
+    [llength $rows] $routed $half $far]
+  foreach row [lrange $rows 0 4] {
+    puts [format "Last ECO:   %s %.0f um for %.0f um" [lindex $row 3] [lindex $row 1] [lindex $row 2]]
+  }
+}
+
 # One round: repair, legalize the changed cells, route again what changed, write the database and extract
 proc repair_round {round source reroute markers output} {
   global build_dir
@@ -86,6 +147,7 @@ proc repair_round {round source reroute markers output} {
   puts "Last ECO round $round: [llength $changed] cells changed, [dict size $dirty] nets to route again"
   destroy_wires [dict keys $dirty]
   global_route -end_incremental -allow_congestion
+  report_route_detours [dict keys $dirty] $output
   detailed_route_eco $build_dir/${output}_drc.rpt {-droute_end_iter 32 -drc_report_iter_step 8}
   report_route_faults $build_dir/${output}_drc.rpt
   write_routed $output
@@ -100,6 +162,13 @@ set round $::env(ECO_ROUND)
 lassign [dict get {1 {6_eco 7_1_eco} 2 {7_1_eco 7_eco}} $round] source output
 load_design $build_dir/$source.odb 1
 set_flow_routing
+# The incremental global route keeps no reserve of tracks. With the flow's 15% reserve it found revision B's south
+# strip and east column full (run highland_b-last-eco-2): of the 401 nets that round 1 routed again, 37 went more
+# than 100 um round, up to 434 um on a 48 um net, and once detail-routed such nets missed setup by 204.6 ps and left
+# 13 pins over the slew limit. Without the reserve, the same round's global route of those nets came to 16,486 um
+# for 10,563 um of half-perimeter, against 26,199 um, and 3 nets went more than 100 um round (scratch global routes
+# of round 1 on route-7's database); the detailed router still has every track.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
 read_spef $build_dir/$source.spef
 
 # Let repair buffer the scan enable's group nets, which the placement stage keeps from repair so that their trees do
