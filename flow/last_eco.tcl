@@ -159,7 +159,7 @@ proc repair_round {round source reroute markers output} {
 # round 1's detailed routes left, on their extracted wires, since a new buffer's net is timed on an estimate until
 # it is routed. Each round writes its database before extraction, which drops the router's patches.
 set round $::env(ECO_ROUND)
-lassign [dict get {1 {6_eco 7_1_eco} 2 {7_1_eco 7_eco}} $round] source output
+lassign [dict get {1 {6_eco 7_1_eco} 2 {7_1_eco 7_2_eco}} $round] source output
 load_design $build_dir/$source.odb 1
 set_flow_routing
 # The incremental global route keeps no reserve of tracks. With the flow's 15% reserve it found revision B's south
