@@ -25,7 +25,8 @@ proc route_faults {report} {
       set insts {}
     } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
       set insts {}
-      foreach source $sources {
+      # Split on spaces, not read as a Tcl list, which would drop the backslashes of escaped names
+      foreach source [split [string trim $sources]] {
         if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
           lappend nets $name
         } elseif {[regexp {^inst:(.+)$} $source -> name]} {
