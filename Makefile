@@ -36,7 +36,8 @@ define run_stage
 endef
 
 # One stage on a database: $(1) level, $(2) block, $(3) output name, $(4) script, $(5) input database, $(6) more
-# inputs, $(7) environment, $(8) log name (the script's by default)
+# inputs, $(7) environment, $(8) log name (the script's by default). The database is dated when the stage ends, since
+# a stage that takes its input over unchanged copies it with the input's date.
 define odb_stage
 $(BUILD)/$(1)/$(3).inputs: $(BUILD)/$(1)/$(5) flow/$(4).tcl $(6) $(FLOW_LIB) \
   $$(wildcard flow/$(2)/*.tcl) $$(wildcard constraints/$(2)*.sdc) FORCE
@@ -44,6 +45,7 @@ $(BUILD)/$(1)/$(3).inputs: $(BUILD)/$(1)/$(5) flow/$(4).tcl $(6) $(FLOW_LIB) \
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).inputs
 	$$(call run_stage,$(1),$(4),$(2),$(7),$(8))
+	@touch $$@
 endef
 
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
