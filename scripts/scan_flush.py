@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import shutil
 import random
 import re
 import subprocess
@@ -668,6 +669,10 @@ def main():
             f"{1000 // SHIFT_PERIOD_NS} MHz")
         build_started = time.time()
         objects = os.path.join(out, "obj")
+
+        # Build from an empty folder: on the objects of an earlier build, Verilator's hierarchical build once failed
+        # on a precompiled header and, started again, went on starting itself until it was stopped
+        shutil.rmtree(objects, ignore_errors=True)
 
         # Compile the model without optimization: it cuts the build by two minutes and costs a second of shifting.
         command = ["verilator", "--binary", "--timing", "-j", str(arguments.threads), "--timescale", "1ns/1ps",
