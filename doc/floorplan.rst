@@ -574,7 +574,8 @@ ECO stages do.
 
 A level with hardened blocks then runs the last ECO stage in two rounds on
 the ECO stage's extracted layout, each of which writes its database
-(``7_1_eco``, then ``7_eco``). The ECO stage repairs on global routes and
+(``7_1_eco``, then ``7_2_eco``), and a route clean-up that writes
+``7_eco``. The ECO stage repairs on global routes and
 routes every signal net again, and its detailed routes read up to 12 ps
 slower than the repair saw, with some 25 pins over the slew limit (run
 ``highland_a-route-7``). Each round repairs slew (15% margin), setup (15 ps)
@@ -593,24 +594,35 @@ driver. The east column's output select reached its 194 loads through 13
 buffers in series, and the ring reset its 156 through 21. The stage opens
 the scan enable's group nets, kept from repair since placement, to repair.
 A detailed route that stops on a pin without an access point (DRT-1231)
-takes up that cell's nets, gives them new guides and routes again. ``decoder_a`` (run ``decoder-eco-3``) and ``decoder_b`` (run
+takes up that cell's nets, gives them new guides and routes again. The
+rounds' incremental global routes keep no reserve of tracks: with the
+flow's 15% they found revision B's south strip and east column full and
+sent the nets that they routed again up to 390 um round (run
+``highland_b-last-eco-2``). The route clean-up takes the second round's
+database over unchanged where its detailed route left no violation; where
+it left at most eight, it routes their nets again in a session of its own,
+with an obstruction on each violation's layer (beside an SRAM, a strip along
+the SRAM's edge), since the router reads obstructions only when a session
+first routes. ``decoder_a`` (run ``decoder-eco-3``) and ``decoder_b`` (run
 ``decoder_b-eco-4``) pass ``signoff run``.
 
 On the floorplan above, run ``highland_a-route-7`` took both tops from
-synthesis through the ECO stage, and run ``highland_a-last-eco-2`` ran the
-last ECO stage on those databases. ``highland_a`` routed with no violation
-and passes ``signoff run`` (setup +12.6 ps at SS, hold +6.4 ps at FF, no
-pin over the slew limit; the die-area goal, the clock tree with register
-skew 46.5 ps at SS and the partitions within 5 ps of the top's registers,
-the port registers, IR drop, DRC, LVS and flat timing pass). Its
-utilization stays at 45.0% against 50%, since the outer channels are at
-their minimum and the strip is held for the streams' tracks. On
-``highland_b`` the last ECO stage routed with no violation but left setup
-at -204.6 ps in the flow's timer, on east-column nets that routed far
-slower than their placement estimates; revision B's figures are in the run
-records.
+synthesis through the ECO stage, and run ``highland_a-last-eco-3`` ran the
+last ECO stage and the route clean-up on those databases. Both tops routed
+with no violation and pass ``signoff run``: setup +11.8 ps (A) and +12.0 ps
+(B) at SS, hold +5.2 ps and +3.0 ps at FF, no pin over the slew limit; the
+die-area goals, the clock trees (register skew 45.8 and 41.5 ps at SS, the
+partitions within 12 ps of the top's registers at SS), the port registers,
+IR drop, DRC, LVS and flat timing pass. Their utilization stays at 45.0%
+and 47.5% against 50% and 54%, since the outer channels are at their
+minimum and the strip is held for the streams' tracks.
 
 .. figure:: images/highland_a_route.png
 
-   ``highland_a`` after the last ECO stage (run ``highland_a-last-eco-2``,
-   commit 48ed3a7).
+   ``highland_a`` after the last ECO stage and the route clean-up (run
+   ``highland_a-last-eco-3``, commit dfcfa23).
+
+.. figure:: images/highland_b_route.png
+
+   ``highland_b`` after the last ECO stage (run ``highland_b-last-eco-3``,
+   commit dfcfa23).

@@ -147,7 +147,8 @@ The block has 20 chains, shifted at 100 MHz with ``scan_en`` high. Chains 0
 to 15 run through the partitions (decoder d on chains 4d to 4d+3), chains
 16 to 18 hold the top's ``clk`` flip-flops and chain 19 its ``ring_clk``
 flip-flops. Every chain of revision A was shifted end to end in simulation
-on the ECO stage's netlists of run highland_a-route-7. The chain lengths
+on the final netlists of run highland_a-last-eco-3; revision B's chains
+were traced in its routed database but not simulated. The chain lengths
 are under Scan chains.
 
 Checks of the views
@@ -172,15 +173,15 @@ one pin moved by two tracks and a model with one setup arc made 20 ps
 later.
 
 =====================================  =====================================  =====================================
-Check                                  Revision A (highland_a-route-7)        Revision B (highland_b-route-7)
+Check                                  Revision A (highland_a-last-eco-3)     Revision B (highland_b-last-eco-3)
 =====================================  =====================================  =====================================
 Pins of LEF, GDS and database          219 pins agree                         219 pins agree
-Model against flat timing, other       within 0.45 ps on 248 port figures     within 0.44 ps on 248 port figures
+Model against flat timing, other       within 0.43 ps on 248 port figures     within 0.43 ps on 248 port figures
 ports
-Model against flat timing, scan ports  within 6.49 ps (clock-to-output of     within 6.78 ps (clock-to-output of
-                                       ``scan_out[9]``)                       ``scan_out[2]``)
-SDC read alone, ``func``               setup -5.5 ps, hold +24.6 ps at SS     setup -21.7 ps, hold +9.7 ps at SS
-SDC read alone, ``shift``              setup +455.5 ps, hold +24.6 ps at SS   setup +455.6 ps, hold +9.7 ps at SS
+Model against flat timing, scan ports  within 6.60 ps (clock-to-output of     within 6.71 ps (clock-to-output of
+                                       ``scan_out[1]``)                       ``scan_out[10]``)
+SDC read alone, ``func``               setup +13.9 ps, hold +31.2 ps at SS    setup +11.2 ps, hold +23.9 ps at SS
+SDC read alone, ``shift``              setup +455.9 ps, hold +31.2 ps at SS   setup +456.1 ps, hold +23.9 ps at SS
 =====================================  =====================================  =====================================
 
 The slacks of the SDC check come from the block's netlist with the
@@ -190,17 +191,17 @@ of the runs where the partition's model differs from its netlist.
 Known limitations
 -----------------
 
-* The block is not signed off in either revision. Its misses are the open
-  items below: setup at SS (-3.7 ps on two endpoints in revision A, run
-  highland_a-route-7, and -23.4 ps on eight in revision B, run
-  highland_b-route-7), slew over the kit's 320 ps at SS (24 and 26 pins),
-  in revision B hold at FF (-3.3 ps on one scan path) and three M3 spacing
-  violations at the foot of the middle channel, and the top's utilization
-  under its target in both.
+* Both revisions of the block and of the partition read SIGNOFF PASS
+  (runs highland_a-last-eco-3 and decoder-rebuild-1). The project's own
+  checks still miss the specification's utilization at the top (45.0% in
+  revision A and 47.5% in revision B against 50% and 54%) and in revision
+  B's partition (56.1% against 55%), and the register clock skew inside
+  revision B's partition (82.5 ps at SS against 60 ps). These do not change
+  the views or the figures above.
 * The timing models take the partitions from the partition's own model,
   whose checks are scalars taken with a sharp edge at its pins. On the
   partitions' scan chains (``scan_in[15:0]``, ``scan_out[15:0]``) the model
-  differs from flat timing by up to 6.49 ps in revision A and 6.78 ps in
+  differs from flat timing by up to 6.60 ps in revision A and 6.71 ps in
   revision B (table above); the check allows 100 ps there, 1% of the shift
   period, since these ports carry data only in scan shift, at 10 ns.
 * The SRAMs are the kit's placeholder macros: their timing views are typical
@@ -208,7 +209,7 @@ Known limitations
   holds empty cells for them.
 * DRC was run on the windows that the sign-off command samples (228 of
   1,140 in revision A and 206 of 1,026 in revision B, run
-  highland_a-route-7), and LVS by tracing metal to the cells' pins.
+  highland_a-last-eco-3), and LVS by tracing metal to the cells' pins.
 
 Tables
 ------

@@ -51,6 +51,8 @@ highland_b-route-7    c9b64f2  sign-off        -23.4     -98.0    -3.3    0     
 highland_a-last-eco-1 none     sign-off        -3.8      -3.8     +6.2    0         0       2,457
 highland_a-last-eco-2 48ed3a7  sign-off        +12.6     0        +6.4    0         0       2,464
 highland_b-last-eco-2 022a87a  last ECO        -204.6    -204.6   +5.2    -         0       -
+highland_a-last-eco-3 dfcfa23  sign-off        +11.8     0        +5.2    0         0       2,465
+highland_b-last-eco-3 dfcfa23  sign-off        +12.0     0        +3.0    0         0       2,438
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -77,3 +79,4 @@ Records:
 * :doc:`highland_a-route-7`, which also covers highland_b-route-7
 * :doc:`highland_a-last-eco-1`, which also covers highland_b-last-eco-1
 * :doc:`highland_a-last-eco-2`, which also covers highland_b-last-eco-2
+* :doc:`highland_a-last-eco-3`, which also covers highland_b-last-eco-3

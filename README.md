@@ -10,47 +10,55 @@ level `highland`, in two outlines (revisions A and B).
 
 ![highland_a after the last ECO stage](doc/images/highland_a_route.png)
 
-*`highland_a` after the last ECO stage (run highland_a-last-eco-2, commit 48ed3a7), on its outline goal of 108,000 um2: the six frame slots in the west column, the four decoder partitions with the wider middle channel that holds the ring node, counters and snapshot, the reorder buffers in the east column and the pipeline strip along the south edge.*
+![highland_b after the last ECO stage](doc/images/highland_b_route.png)
 
-The design is **not signed off**. The table below gives each target against
-its latest measured figure; every miss is listed in `signoff/pending`.
-Figures from `signoff run` name the run record in `runs/`; figures that
-involve the SRAMs rest on their typical-only views and are estimates.
+*`highland_a` (upper) and `highland_b` (lower) after the last ECO stage and the route clean-up (run highland_a-last-eco-3, commit dfcfa23), on their outline goals of 108,000 and 100,880 um2: the six frame slots in the west column, the four decoder partitions with the wider middle channel that holds the ring node, counters and snapshot, the reorder buffers in the east column and the pipeline strip along the south edge; B's partitions are 13.23 um lower.*
+
+Each of the four levels reads **SIGNOFF PASS** in its latest sign-off run
+(the partitions in run decoder-rebuild-1, the tops in run
+highland_a-last-eco-3). The design is not released: the project's own
+utilization check misses at both tops and at `decoder_b`, its partition
+clock check misses at `decoder_b`, and no single `make signoff` from a
+clean checkout has yet given every level's verdict at one commit. The table
+below gives each target against its latest measured figure; every miss is
+listed in `signoff/pending`. Figures from `signoff run` name the run record
+in `runs/`; figures that involve the SRAMs rest on their typical-only views
+and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 (sign-off bench); 1,200 under sustained load on each revision's final top and partition netlists (`make frame-time-a`, `frame-time-b`) | highland_a-last-eco-2 (A), highland_b-route-7 (B) |
-| Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 (sign-off bench); 300 under sustained load on each revision's final netlists | highland_a-last-eco-2 (A), highland_b-route-7 (B) |
+| Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 (sign-off bench); 1,200 under sustained load on each revision's final top and partition netlists (`make frame-time-a`, `frame-time-b`) | highland_a-last-eco-3 (A), highland_b-last-eco-3 (B), dfcfa23 |
+| Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 (sign-off bench); 300 under sustained load on each revision's final netlists | highland_a-last-eco-3 (A), highland_b-last-eco-3 (B), dfcfa23 |
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
 | Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows, as the command samples), rebuilt by make from an empty build folder with the current ECO stage | decoder-rebuild-1, 2b4d065 |
 | Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows, as the command samples), rebuilt by make from an empty build folder | decoder-rebuild-1, 2b4d065 |
-| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS** on the goal outline, 29 checks (setup, hold, slew, levels, IR, clocks, DRC on 228 of 1,140 windows, LVS, gate-level benches, coverage, mutants, goals among them), after the last ECO stage on run highland_a-route-7's ECO-stage database | highland_a-last-eco-2, 48ed3a7 |
-| Sign-off, `highland_b` | SIGNOFF PASS | SIGNOFF FAIL on the goal outline: 24 checks pass (levels, IR, clocks, DRC on 206 of 1,026 windows, LVS, gate-level benches, coverage, mutants among them); setup (-23.4 ps on 8 endpoints), FF hold (-3.3 ps on one scan path) and slew (26 pins at SS) are open and listed; routing fails on 3 M3 spacing violations at the middle channel's foot (listed); clocks and goals failed only on their pending rows, which no longer had a failure under them and are removed | highland_b-route-7, c9b64f2 |
+| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS** on the goal outline, 29 checks (setup, hold, slew, levels, IR, clocks, routing, DRC on 228 of 1,140 windows, LVS, gate-level benches, coverage, mutants, goals among them), after the last ECO stage and the route clean-up on run highland_a-route-7's ECO-stage database | highland_a-last-eco-3, dfcfa23 |
+| Sign-off, `highland_b` | SIGNOFF PASS | **SIGNOFF PASS** on the goal outline, 29 checks (setup, hold, slew, levels, IR, clocks, routing, DRC on 206 of 1,026 windows, LVS, gate-level benches, coverage, mutants, goals among them), after the last ECO stage on run highland_b-route-7's ECO-stage database | highland_b-last-eco-3, dfcfa23 |
 | Setup and hold at SS and FF, partitions | slack at least 0 | `decoder_a` +15.0 ps, +2.2 ps; `decoder_b` +5.1 ps, +2.0 ps | decoder-rebuild-1, 2b4d065 |
 | Slew, partitions | at most 320 ps (kit) | both pass | decoder-rebuild-1 |
 | Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 37.8 ps (SS), 32.4 ps (FF); `decoder_b` 82.5 ps (SS) | decoder-rebuild-1, 2b4d065 |
-| Port registers against the mean clock arrival | within 5% of the period (the command's bar on this kit) | partitions pass; `highland_a` 25.7 ps, pass (highland_a-last-eco-2); `highland_b` 18.6 ps, pass (highland_b-route-7) | decoder-eco-3; decoder_b-eco-4; highland_a-last-eco-2, 48ed3a7 |
-| Setup at SS, tops | slack at least 0 | `highland_a` +12.6 ps (7,082 endpoints), +143.4 ps at TT (highland_a-last-eco-2, 48ed3a7); `highland_b` -23.4 ps on 8 endpoints: the input ports `llr_start` and `dec_ready`, the east column's output multiplexer select and one slot reader path (highland_b-route-7, c9b64f2) | highland_a-last-eco-2, highland_b-route-7 |
-| Hold at SS and FF, tops | slack at least 0 | `highland_a` passes (+30.3 ps at SS, +6.4 ps at FF) (highland_a-last-eco-2, 48ed3a7); `highland_b` -3.3 ps at FF on one scan path (`gen_lane[1].u_reader.written_copy[1]_reg` to `written_copy[3]_reg/SI`) (highland_b-route-7, c9b64f2) | highland_a-last-eco-2, highland_b-route-7 |
-| Slew, tops | at most 320 ps (kit) | `highland_a` no pin over the limit at any corner (highland_a-last-eco-2, 48ed3a7); `highland_b` 26 pins at SS up to 376.8 ps, 2 at TT (the snapshot's clock gates' SE pins), none at FF (highland_b-route-7, c9b64f2) | highland_a-last-eco-2, highland_b-route-7 |
-| Top's clock tree against the partitions (own script, routed) | registers with the partitions' registers, within 30 ps | `highland_a` passes: top's registers skew 46.5 ps (SS), 43.9 ps (FF); partitions -2.8 to +4.8 ps from the top's at SS, +5.9 to +25.0 ps at FF; ring clock skew 12.9 ps (highland_a-last-eco-2, 48ed3a7); `highland_b` passes (script run by hand, since make stops it behind `decoder_b`'s own miss): skew 40.0 ps (SS), 47.4 ps (FF); partitions -9.4 to +15.1 ps at SS, -1.9 to +27.7 ps at FF; ring 27.2 ps (highland_b-route-7) | highland_a-last-eco-2, highland_b-route-7 |
-| Flat timing across the hierarchy (own script) | slack at least 0 | revision A passes: func setup +4.7 ps and hold +15.4 ps at SS, hold +4.0 ps at FF; shift hold +26.0 ps (SS) and +8.5 ps (FF) (highland_a-last-eco-2, 48ed3a7); revision B: func setup -30.7 ps and hold +9.7 ps at SS, hold -3.3 ps at FF; shift not run on these databases (highland_b-route-7) | highland_a-last-eco-2, highland_b-route-7 |
+| Port registers against the mean clock arrival | within 5% of the period (the command's bar on this kit) | partitions pass; `highland_a` 24.9 ps at SS (`pma_flag[2]_reg`), pass; `highland_b` 21.7 ps at FF, pass | decoder-eco-3; decoder_b-eco-4; highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| Setup at SS, tops | slack at least 0 | `highland_a` +11.8 ps, +134.7 ps at TT, +187.1 ps at FF; `highland_b` +12.0 ps, +132.8 ps at TT, +188.5 ps at FF; both worst at `dec_ready` into the east column's second output register | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| Hold at SS and FF, tops | slack at least 0 | `highland_a` +31.2 ps at SS, +5.2 ps at FF; `highland_b` +23.9 ps at SS, +3.0 ps at FF | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| Slew, tops | at most 320 ps (kit) | no pin over the limit at any corner in either revision (worst 296 ps at SS in both) | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| Top's clock tree against the partitions (own script, routed) | registers with the partitions' registers, within 30 ps | `highland_a` passes: top's registers skew 45.8 ps (SS), 44.9 ps (FF); partitions -3.8 to +5.0 ps from the top's at SS, +6.8 to +23.9 ps at FF; ring clock skew 10.7 ps; `highland_b` passes (script run by hand, since make stops it behind `decoder_b`'s own miss): skew 41.5 ps (SS), 46.1 ps (FF); partitions -10.9 to +11.7 ps at SS, -2.6 to +23.5 ps at FF; ring 30.7 ps | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| Flat timing across the hierarchy (own script) | slack at least 0 | both revisions pass in both modes at SS and FF: revision A func setup +8.5 ps and hold +15.4 ps at SS, hold +4.0 ps at FF, shift hold +26.0 ps (SS) and +8.5 ps (FF); revision B func setup +4.3 ps and hold +19.5 ps at SS, hold +2.1 ps at FF, shift hold +23.9 ps (SS) and +3.0 ps (FF) | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Static IR drop, partition share | at most 0.4% | 0.27% (both) | decoder-rebuild-1 |
-| Static IR drop, top share | at most 1.6% | `highland_a` 0.65% (VSS, 4.5 mV) (highland_a-last-eco-2, 48ed3a7); `highland_b` 0.52% (VDD, 3.6 mV) (highland_b-route-7) | highland_a-last-eco-2, highland_b-route-7 |
-| DRC and LVS | clean | DRC clean on the windows that the command samples at every level (`highland_a` 228 of 1,140, `highland_b` 206 of 1,026); LVS by tracing metal to the cells' pins passes at every level; `highland_b`'s routing check fails on the router's 3 M3 spacing violations at the middle channel's foot | highland_a-route-7, highland_b-route-7, c9b64f2; decoder-rebuild-1 |
-| Scan chains (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops; `highland_a` 20 chains, 40,806 flops with the partitions, on the last ECO stage's netlists | decoder-eco-3, 910b4e8; highland_a-last-eco-2, 48ed3a7 |
-| Control outputs after reset (own four-state simulation) | none unknown | pass, 8,018 checks | highland_a-last-eco-2, 48ed3a7 |
-| SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 3.6% (`highland_a`, highland_a-last-eco-2), 3.8% (`highland_b`, highland_b-route-7) | decoder-eco-3; decoder_b-eco-4; highland_a-last-eco-2, 48ed3a7 |
-| Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 45.0% routed on the goal outline, since the outer channels are at their minimum and the strip is held at 7.02 um for the streams' tracks | decoder-eco-3; highland_a-last-eco-2, 48ed3a7 |
-| Utilization, revision B (own script) | 55% partition, 54% top | 56.1% partition; top 47.3% routed on the goal outline | decoder_b-eco-4; highland_b-route-7, c9b64f2 |
-| B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 67 west, 63 south and 83 east pins exact; the four flags keep their x on B's north edge | highland_b-route-7, c9b64f2 |
-| B's netlists against A's (own proof, `make revision-match`, scan enable held off) | equivalent at every level | `decoder_b` against `decoder_a`: 29,589 of 29,589 compared points proven; `highland_b` against `highland_a` (partition netlist as a block): 10,458 of 10,458 proven, 29 s | highland_a-route-7, highland_b-route-7, c9b64f2; partitions of decoder-rebuild-1 |
+| Static IR drop, top share | at most 1.6% | `highland_a` 0.65% (VSS, 4.6 mV); `highland_b` 0.52% (VDD, 3.6 mV) | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| DRC and LVS | clean | DRC clean on the windows that the command samples at every level (`highland_a` 228 of 1,140, `highland_b` 206 of 1,026); the router's report clean and LVS by tracing metal to the cells' pins passing at every level | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23; decoder-rebuild-1 |
+| Scan chains (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops; `highland_a` 20 chains, 40,806 flops with the partitions, on the final netlists (revision B's chains are traced in its layout, not simulated) | decoder-eco-3, 910b4e8; highland_a-last-eco-3, fb2d410 |
+| Control outputs after reset (own four-state simulation of the RTL) | none unknown | pass, 8,018 checks | RTL at fb2d410 |
+| SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 3.6% (`highland_a`), 3.8% (`highland_b`) | decoder-eco-3; decoder_b-eco-4; highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 45.0% routed on the goal outline, since the outer channels are at their minimum and the strip is held at 7.02 um for the streams' tracks | decoder-eco-3; highland_a-last-eco-3, dfcfa23 |
+| Utilization, revision B (own script) | 55% partition, 54% top | 56.1% partition; top 47.5% routed on the goal outline | decoder_b-eco-4; highland_b-last-eco-3, dfcfa23 |
+| B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 67 west, 63 south and 83 east pins exact; the four flags keep their layer and x on B's north edge | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| B's netlists against A's (own proof, `make revision-match`, scan enable held off) | equivalent at every level | `decoder_b` against `decoder_a`: 29,589 of 29,589 compared points proven, 144 s; `highland_b` against `highland_a` (partition netlist as a block): 10,458 of 10,458 proven, 23 s | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23; partitions of decoder-rebuild-1 |
 | Die area, goal of the specification | `decoder_a` 22,620, `decoder_b` 21,110, `highland_a` 108,000, `highland_b` 100,880 um2 at most | partitions 22,339 and 20,710 um2 (sign-off goals pass); `highland_a` 107,920 um2, the sign-off goal passes (highland_a-route-7); `highland_b` 100,430 um2, the sign-off goal passes (highland_b-route-7) | decoder-rebuild-1, 2b4d065; highland_a-route-7, highland_b-route-7, c9b64f2 |
 | Channels between partitions | at most 10 um | outer channels 3.24 um, middle channel 5.45 um | highland_a-route-7, c9b64f2 |
 | Global routing overflow, tops | none | 0 in both revisions on the goal outline, in 2 minutes each, with 67 (A) and 66 (B) nets routed over three times their span (251 and 318 on route-5's floorplan) | highland_a-route-7, c9b64f2 |
 | Synthesized cells, `decoder` | planned 52,000 | 60,551 (within the 1.5 bar) | decoder_b-eco-4, 5d87e90 |
 | Mutants caught | every survivor explained | partition 29 of 30, the survivor shown unobservable by reasoning and a scratch proof with the clock gate left out. Top 28 of 30 and 19 of 20 in control logic, with three survivors. A test kills the snapshot hold gate's enable inverted at its pin (the ring test's core resets during a snapshot). A proof of `make formal` (see Formal proofs) answers each survivor: lane 2's reset copy stuck at 0 by `lane_reset`, the snapshot's `capture` inverted in the hold gate's enable by `snapshot_hold`, and the check memory's `staged_first` load condition inverted by `staged_first`. The core reset sweep over decoder 2's streams does not kill the first, since every word in a lane pipeline leaves it before the units around it leave a 16-cycle reset (with the sweep's resets cut to 3 or 4 cycles it does). Still open: the mutant check counts all three as survivors, and the proofs rest on facts about the units around each mutant that are read from their RTL and listed with the proofs | decoder_b-eco-4; decoder_a-mutants-1, 53f52e5; top's mutant run with the core reset sweep, on 2b4d065's RTL |
-| Coverage | as the command requires | top (every module) lines 99.9%, branches 99.7%; `decoder_b` 99.8% and 99.4% | highland_a-route-7; decoder_b-eco-4 |
+| Coverage | as the command requires | top (every module) lines 99.9%, branches 99.7%; `decoder_b` 99.8% and 99.4% | highland_a-last-eco-3, highland_b-last-eco-3; decoder_b-eco-4 |
 
 The tops now stand on outlines within the specification's goals (107,918
 um2 in A and 100,428 um2 in B against 108,000 and 100,880 um2). Run
@@ -62,22 +70,26 @@ Run highland_a-route-6 moved that logic into a wider channel between the two
 middle partitions, with the area taken from the west column, and the
 detoured nets fell from 251 to 63. Run highland_a-route-7 took both tops
 from synthesis to the ECO stage on that floorplan. The last ECO stage then
-repaired on the ECO stage's extracted layout and routed only what it
-touched (run highland_a-last-eco-2): it rebuilt as trees the buffer chains
-that repair had made on wide nets, among them the east column's output
-select, whose 194 loads hung behind 13 buffers in series. `highland_a` now
-reads **SIGNOFF PASS** (29 checks: setup +12.6 ps, hold +6.4 ps, no slew
-pin over the limit), and its clock-tree, flat-timing, scan-flush,
-four-state, frame-time and hand-off scripts pass; only its utilization
-(45.0% against 50%) stays listed. On `highland_b` the same stage gave
-the first clean route of B's goal outline (0 violations), but its flow
-timer reads setup -204.6 ps and 13 slew pins on east-column nets that
-routed far slower than their placement estimates, so that database was not
-taken to sign-off; B's figures in the table stay those of route-7 (its
-ECO-stage database), and the next step is to time the stage's new nets on
-global-route estimates. Both partitions were rebuilt by make from an empty
-build folder in run decoder-rebuild-1 and pass sign-off, `decoder_a` with
-the current ECO stage.
+repairs on the ECO stage's extracted layout and routes only what it
+touches: it rebuilds as trees the buffer chains that repair had made on
+wide nets, among them the east column's output select, whose 194 loads hung
+behind 13 buffers in series. On revision B its first version sent the nets
+that it routed again up to 390 um round through the crowded south strip and
+east column (run highland_b-last-eco-2), since its incremental global route
+kept the flow's 15% reserve of tracks; without the reserve those nets came
+to 16,486 um of global route for 10,563 um of half-perimeter, against
+26,199 um. A route clean-up stage then routes again the few violations
+that the last detailed route leaves, around an obstruction made in a
+session of its own (in A, one wire end beside an SRAM). In run
+highland_a-last-eco-3 both tops read **SIGNOFF PASS** (29 checks each:
+setup +11.8 ps in A and +12.0 ps in B, hold +5.2 ps and +3.0 ps, no slew
+pin over the limit, the router's report clean), and their clock-tree,
+flat-timing, pin-match, netlist-match, frame-time and hand-off scripts
+pass; only their utilization (45.0% and 47.5% against 50% and 54%) stays
+listed. Both partitions were rebuilt by make from an empty build folder in
+run decoder-rebuild-1 and pass sign-off, `decoder_a` with the current ECO
+stage; `decoder_b`'s utilization (56.1%) and register skew (82.5 ps) stay
+listed.
 
 ## RTL freeze
 
@@ -116,7 +128,7 @@ difference in any transferred word.
 |---|---|
 | `make test` | The CI checks: model checks, lock, design, bench, mutants and coverage through `signoff`, the flow of `decoder_a` through global placement, `signoff run --early` on every level, and the floorplan check |
 | `make place` | Synthesis, floorplan and placement of `decoder_a` and `highland_a` |
-| `make decoder_a-gds` | One level through clock tree, routing, fill, the ECO stage and GDS (any of the four levels; a top also runs the last ECO stage's two rounds) |
+| `make decoder_a-gds` | One level through clock tree, routing, fill, the ECO stage and GDS (any of the four levels; a top also runs the last ECO stage's two rounds and the route clean-up) |
 | `make handoff-a` | Hand-off views of revision A: GDS, LEF, Liberty per corner, netlists, SPEF and SDC |
 | `make signoff` | `signoff run` at every level, partition first, and the project's own scripts; hours |
 | `python3 model/run_checks.py` | The reference model's checks |
