@@ -19,13 +19,16 @@ Views
 ``make handoff-a`` (and ``handoff-b``) writes the views of a revision to
 ``build/handoff/a/``, with a listing (``handoff.txt``) that names the run,
 the commit, the size and hash of every file, and any file that is missing.
-Pass the run's name as ``HANDOFF_RUN``.
+Pass the run's name as ``HANDOFF_RUN``. The listings of run
+highland_a-last-eco-3 are kept as runs/highland_a-handoff-4.txt and
+runs/highland_b-handoff-3.txt: both give SIGNOFF PASS at the block and the
+partition, each report having judged the GDS that was handed off.
 
 ========================  ===================================================================
 File                      Contents
 ========================  ===================================================================
 ``highland.gds``          Layout of the block with its partitions and cells, streamed from the
-                          ECO stage's DEF
+                          route clean-up's DEF (``7_eco``)
 ``highland.lef``          Abstract: the signal pins, blockages on M1 to M7 over the whole
                           outline, and the M8 and M9 straps as the pins of ``VDD`` and ``VSS``
 ``highland_slow.lib``     Timing model at SS, 0.63 V, 100 C
