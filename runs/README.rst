@@ -80,3 +80,4 @@ Records:
 * :doc:`highland_a-last-eco-1`, which also covers highland_b-last-eco-1
 * :doc:`highland_a-last-eco-2`, which also covers highland_b-last-eco-2
 * :doc:`highland_a-last-eco-3`, which also covers highland_b-last-eco-3
+* :doc:`release-trial-1`, ``signoff run --release`` at each level on the databases of decoder-rebuild-1 and highland_a-last-eco-3

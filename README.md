@@ -19,7 +19,10 @@ Each of the four levels reads **SIGNOFF PASS** in its latest sign-off run
 highland_a-last-eco-3). The design is not released: the project's own
 utilization check misses at both tops and at `decoder_b`, its partition
 clock check misses at `decoder_b`, and no single `make signoff` from a
-clean checkout has yet given every level's verdict at one commit. The table
+clean checkout has yet given every level's verdict at one commit.
+`signoff run --release` on the same databases reads SIGNOFF PASS at all
+four levels (record release-trial-1, at commit fdc8ca4); it does not judge
+the project's own scripts, and it is not release 1.0. The table
 below gives each target against its latest measured figure; every miss is
 listed in `signoff/pending`. Figures from `signoff run` name the run record
 in `runs/`; figures that involve the SRAMs rest on their typical-only views
