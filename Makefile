@@ -212,11 +212,13 @@ $(eval $(call signoff_rules,highland_a,signoff-decoder_a $(decoder_a_VIEWS) $(BU
 $(eval $(call signoff_rules,highland_b,signoff-decoder_b $(decoder_b_VIEWS) $(BUILD)/decoder_b/7_eco.gds))
 
 # Every level's sign-off and the project's own scripts from a clean checkout; make goes on past a failure, so that
-# each level and script gives its verdict, and the target fails unless every level says SIGNOFF PASS
+# each level and script gives its verdict, and the target fails unless every level says SIGNOFF PASS. The scripts
+# read the final databases by name and do not build them, so they run once every level's flow and sign-off is done.
 SIGNOFF_LEVELS := decoder_a highland_a decoder_b highland_b
 .PHONY: signoff
 signoff:
-	status=0; $(MAKE) -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) layout-checks scan-flush-decoder_a \
+	status=0; $(MAKE) -k $(addprefix signoff-,$(SIGNOFF_LEVELS)) || status=1; \
+	$(MAKE) -k layout-checks scan-flush-decoder_a \
 	  scan-flush-highland_a four-state sim-checks-refuse layout-checks-refuse revision-match revision-match-refuse \
 	  frame-time handoff-check-a handoff-check-b handoff-check-refuse || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \

@@ -30,7 +30,7 @@ define layout_refused
 	@grep -e '$(2)' $(1)
 endef
 
-# Checks of one level: $(1) level, $(2) the clock check of its partition
+# Checks of one level: $(1) level
 define layout_level_checks
 .PHONY: utilization-$(1) vt-share-$(1) clock-tree-$(1)
 utilization-$(1):
@@ -41,14 +41,31 @@ vt-share-$(1):
 	$$(call layout_logged,$(BUILD)/$(1)/logs/vt_share.log,$(VT_SHARE) --level $(1) \
 	  --database $(BUILD)/$(1)/7_eco.odb)
 
-clock-tree-$(1): $(2)
-	$$(call layout_logged,$(BUILD)/$(1)/logs/clock_tree_slow.log,LEVEL=$(1) CORNER=slow BUILD=$(BUILD) $(CLOCK_TREE))
-	$$(call layout_logged,$(BUILD)/$(1)/logs/clock_tree_fast.log,LEVEL=$(1) CORNER=fast BUILD=$(BUILD) $(CLOCK_TREE))
+# The verdict of both corners' runs, each read from its log: the pass line or the check failed
+clock-tree-$(1): $(BUILD)/$(1)/logs/clock_tree_slow.log $(BUILD)/$(1)/logs/clock_tree_fast.log
+	@status=0; for log in $$^; do \
+	  grep -v $(LAYOUT_NOISE) $$$$log; \
+	  grep -q '^pass  clock tree of $(1) at ' $$$$log || status=1; \
+	done; exit $$$$status
 endef
 
-$(foreach level,decoder_a decoder_b,$(eval $(call layout_level_checks,$(level),)))
-$(eval $(call layout_level_checks,highland_a,clock-tree-decoder_a))
-$(eval $(call layout_level_checks,highland_b,clock-tree-decoder_b))
+# One corner's run of a level's clock check: $(1) level, $(2) corner, $(3) the partition's run that it reads. The
+# report is written whatever the verdict, since the top's check reads the partition's mean latency from it; the
+# verdict stays in the log, which clock-tree-LEVEL reads.
+define clock_tree_corner
+$(BUILD)/$(1)/logs/clock_tree_$(2).log: $(BUILD)/$(1)/7_eco.odb scripts/clock_tree.tcl $(3)
+	@mkdir -p $$(@D)
+	@rm -f $(BUILD)/$(1)/clock_tree_$(2).rpt
+	-@LEVEL=$(1) CORNER=$(2) BUILD=$(BUILD) $(CLOCK_TREE) > $$@ 2>&1
+	@test -f $(BUILD)/$(1)/clock_tree_$(2).rpt || { grep -v $(LAYOUT_NOISE) $$@ | tail -5; rm -f $$@; \
+	  echo "clock tree of $(1) at $(2): no report written"; exit 1; }
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level_checks,$(level))))
+$(foreach corner,slow fast,\
+  $(foreach revision,a b,\
+    $(eval $(call clock_tree_corner,decoder_$(revision),$(corner),))\
+    $(eval $(call clock_tree_corner,highland_$(revision),$(corner),$(BUILD)/decoder_$(revision)/logs/clock_tree_$(corner).log))))
 
 # Revision B's kept pins against revision A
 .PHONY: pin-match
