@@ -82,6 +82,7 @@ proc is_leaf_parent {net} {
 
 # Measure each register's late clock arrival at SS and the worst setup slack of the paths it launches
 set groups {}
+set group_pins {}
 set arrivals {}
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
@@ -94,15 +95,23 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] 
     if {$value ne "" && $value ne "INF"} { set slack [expr {min($slack, $value)}] }
   }
 
-  # Group the register with its leaf net's siblings where their parent net feeds leaves alone
-  set group [[$inst findITerm CLK] getNet]
-  set driver [$group getFirstOutput]
-  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-    set driver [$driver getInst]
-    set parent [[$driver findITerm A] getNet]
-    if {$parent ne "NULL" && [is_leaf_parent $parent]} { set group $parent }
+  # Group the register with its leaf net's siblings where their parent net feeds leaves alone. A register on a net
+  # that also feeds other clock buffers is delayed at its own pin, since a stage at that net's driver delays every
+  # branch below it too (in decoder_b one early register so moved eleven leaves 51 ps late).
+  set net [[$inst findITerm CLK] getNet]
+  set group [$net getName]
+  if {[drives_registers_only $net]} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {$parent ne "NULL" && [is_leaf_parent $parent]} { set group [$parent getName] }
+    }
+  } elseif {![is_leaf_parent $net]} {
+    set group "pins:$group"
+    lassign [$inst getLocation] x y
+    dict lappend group_pins $group [list [get_pins [$inst getName]/CLK] $x $y]
   }
-  dict lappend groups [$group getName] [list $arrival $slack]
+  dict lappend groups $group [list $arrival $slack]
 }
 set register_count [llength $arrivals]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / $register_count}]
@@ -129,9 +138,23 @@ dict for {name entries} $groups {
     $slack $count]
 }
 
-# Insert the stages at each group's driver, which leaves the group's own wire as it is
+# Insert the stages at each group's driver, which leaves the group's own wire as it is, or ahead of a group of pins
+# at their centre
 set inserted 0
 dict for {name count} $stages {
+  if {[dict exists $group_pins $name]} {
+    set located [dict get $group_pins $name]
+    set loads [lmap item $located {lindex $item 0}]
+    lassign [centre $located] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_buffer -net [string range $name 5 end] -load_pins $loads \
+        -buffer_name clock_delay -net_name clock_delay_net -location [list [microns $x] [microns $y]]
+      set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+      set loads [get_pins [$buffer getName]/A]
+      incr inserted
+    }
+    continue
+  }
   set net [$block findNet $name]
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
