@@ -45,6 +45,7 @@ $(BUILD)/$(1)/$(3).inputs: $(BUILD)/$(1)/$(5) flow/$(4).tcl $(6) $(FLOW_LIB) \
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).inputs
 	$$(call run_stage,$(1),$(4),$(2),$(7),$(8))
+	@test -s $$@ || { echo "$(1) $(3): the stage did not write $$@"; exit 1; }
 	@touch $$@
 endef
 

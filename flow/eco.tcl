@@ -2,7 +2,8 @@
 # the last ECO stage takes on
 
 source flow/lib/load.tcl
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
+# The level's clock balance below is sourced at this scope, so the name is one that it does not use
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
 load_design $build_dir/6_final.odb 1
 set_flow_routing
 read_spef $build_dir/6_final.spef
@@ -207,7 +208,7 @@ if {[info exists route_layer_adjustments]} {
   }
 }
 set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 30}]
-global_route -congestion_iterations $iterations -congestion_report_file $build_dir/${output}_congestion.rpt \
+global_route -congestion_iterations $iterations -congestion_report_file $build_dir/${eco_output}_congestion.rpt \
   -allow_congestion
 
 # Repair slew and hold again on the new global routes, since the detailed routes follow them far more closely than
@@ -231,12 +232,12 @@ set rounds {-droute_end_iter 64}
 if {[info exists hardened_blocks] && [llength $hardened_blocks]} {
   set rounds {-droute_end_iter 32 -drc_report_iter_step 8}
 }
-detailed_route -output_drc $build_dir/${output}_drc.rpt {*}$rounds -verbose 1
-report_route_faults $build_dir/${output}_drc.rpt
+detailed_route -output_drc $build_dir/${eco_output}_drc.rpt {*}$rounds -verbose 1
+report_route_faults $build_dir/${eco_output}_drc.rpt
 
 # Fill, write the database and its hand-off files, then extract and time the repaired layout
-write_routed $output
-extract_routed $output
+write_routed $eco_output
+extract_routed $eco_output
 report_timing_summary eco
 report_design_area
 report_vt_share
