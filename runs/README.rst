@@ -53,6 +53,8 @@ highland_a-last-eco-2 48ed3a7  sign-off        +12.6     0        +6.4    0     
 highland_b-last-eco-2 022a87a  last ECO        -204.6    -204.6   +5.2    -         0       -
 highland_a-last-eco-3 dfcfa23  sign-off        +11.8     0        +5.2    0         0       2,465
 highland_b-last-eco-3 dfcfa23  sign-off        +12.0     0        +3.0    0         0       2,438
+decoder_a-clean-1     c53ec92  sign-off        +22.2     0        +1.9    0         0       9,235
+decoder_b-clean-1     c53ec92  sign-off        +9.7      0        +3.7    0         0       9,285
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -81,3 +83,5 @@ Records:
 * :doc:`highland_a-last-eco-2`, which also covers highland_b-last-eco-2
 * :doc:`highland_a-last-eco-3`, which also covers highland_b-last-eco-3
 * :doc:`release-trial-1`, ``signoff run --release`` at each level on the databases of decoder-rebuild-1 and highland_a-last-eco-3
+* :doc:`clean-1`, the first ``make signoff`` from a clean checkout, which covers decoder_a-clean-1,
+  decoder_b-clean-1, highland_a-clean-1 and highland_b-clean-1

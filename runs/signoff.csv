@@ -1,32 +1,32 @@
 name,figure,value
 decoder_a,bench_decode_cycles,1200
 decoder_a,bench_frame_interval_cycles,300
-decoder_a,cell_area_um2,9237.79
+decoder_a,cell_area_um2,9235.09
 decoder_a,core_area_um2,21685.7
 decoder_a,die_area_um2,22338.9
 decoder_a,excepted_endpoints,0
 decoder_a,exceptions,1
-decoder_a,hold_slack_ns,0.002249
+decoder_a,hold_slack_ns,0.001931
 decoder_a,period_ns,1
-decoder_a,power_mw,100.102
-decoder_a,setup_slack_ns,0.014954
+decoder_a,power_mw,100.09
+decoder_a,setup_slack_ns,0.022211
 decoder_a,synth_cells,60551
 decoder_a,timed_endpoints,39206
-decoder_a,wire_length_um,432626
+decoder_a,wire_length_um,432463
 decoder_b,bench_decode_cycles,1200
 decoder_b,bench_frame_interval_cycles,300
-decoder_b,cell_area_um2,9297.37
+decoder_b,cell_area_um2,9284.62
 decoder_b,core_area_um2,20085.4
 decoder_b,die_area_um2,20710
 decoder_b,excepted_endpoints,0
 decoder_b,exceptions,1
-decoder_b,hold_slack_ns,0.00196
+decoder_b,hold_slack_ns,0.003651
 decoder_b,period_ns,1
-decoder_b,power_mw,100.13
-decoder_b,setup_slack_ns,0.005094
+decoder_b,power_mw,100.097
+decoder_b,setup_slack_ns,0.009652
 decoder_b,synth_cells,60551
 decoder_b,timed_endpoints,39206
-decoder_b,wire_length_um,431783
+decoder_b,wire_length_um,431227
 highland_a,bench_decode_cycles,1200
 highland_a,bench_frame_interval_cycles,300
 highland_a,cell_area_um2,2465.03

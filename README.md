@@ -14,15 +14,17 @@ level `highland`, in two outlines (revisions A and B).
 
 *`highland_a` (upper) and `highland_b` (lower) after the last ECO stage and the route clean-up (run highland_a-last-eco-3, commit dfcfa23), on their outline goals of 108,000 and 100,880 um2: the six frame slots in the west column, the four decoder partitions with the wider middle channel that holds the ring node, counters and snapshot, the reorder buffers in the east column and the pipeline strip along the south edge; B's partitions are 13.23 um lower.*
 
-Each of the four levels reads **SIGNOFF PASS** in its latest sign-off run
-(the partitions in run decoder-rebuild-1, the tops in run
-highland_a-last-eco-3). The design is not released: the project's own
-utilization check misses at both tops and at `decoder_b`, its partition
-clock check misses at `decoder_b`, and no single `make signoff` from a
-clean checkout has yet given every level's verdict at one commit.
-`signoff run --release` on the same databases reads SIGNOFF PASS at all
-four levels (record release-trial-1, at commit fdc8ca4); it does not judge
-the project's own scripts, and it is not release 1.0. The table
+Each of the four levels reads **SIGNOFF PASS** in its latest sign-off run:
+the partitions in run clean-1, the first `make signoff` from a clean
+checkout, and the tops in run highland_a-last-eco-3, which stood on the
+partitions of run decoder-rebuild-1. Run clean-1 has not yet finished its
+tops (its record says how far it got), so no single run has yet given
+every level's verdict and every script's at one commit, and the design is
+not released. The project's own utilization check misses at both tops and
+at `decoder_b`. `signoff run --release` on the earlier databases read
+SIGNOFF PASS at all four levels (record release-trial-1, at commit
+fdc8ca4); it does not judge the project's own scripts, and it is not
+release 1.0. The table
 below gives each target against its latest measured figure; every miss is
 listed in `signoff/pending`. Figures from `signoff run` name the run record
 in `runs/`; figures that involve the SRAMs rest on their typical-only views
@@ -33,27 +35,27 @@ and are estimates.
 | Frame time, each decoder (bench `decode_cycles`) | at most 1,200 cycles | 1,200 (sign-off bench); 1,200 under sustained load on each revision's final top and partition netlists (`make frame-time-a`, `frame-time-b`) | highland_a-last-eco-3 (A), highland_b-last-eco-3 (B), dfcfa23 |
 | Frame interval, block (bench `frame_interval_cycles`) | at most 300 cycles | 300 (sign-off bench); 300 under sustained load on each revision's final netlists | highland_a-last-eco-3 (A), highland_b-last-eco-3 (B), dfcfa23 |
 | Layer loop, APP read to write-back | at most 12 cycles | 11 | decoder harness and model schedule check, 81c317f |
-| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows, as the command samples), rebuilt by make from an empty build folder with the current ECO stage | decoder-rebuild-1, 2b4d065 |
-| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows, as the command samples), rebuilt by make from an empty build folder | decoder-rebuild-1, 2b4d065 |
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows, as the command samples), built by `make signoff` from a clean checkout | clean-1, a58fdae (partitions unchanged from c53ec92) |
+| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows, as the command samples), built by `make signoff` from a clean checkout | clean-1, a58fdae (partitions unchanged from c53ec92) |
 | Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS** on the goal outline, 29 checks (setup, hold, slew, levels, IR, clocks, routing, DRC on 228 of 1,140 windows, LVS, gate-level benches, coverage, mutants, goals among them), after the last ECO stage and the route clean-up on run highland_a-route-7's ECO-stage database | highland_a-last-eco-3, dfcfa23 |
 | Sign-off, `highland_b` | SIGNOFF PASS | **SIGNOFF PASS** on the goal outline, 29 checks (setup, hold, slew, levels, IR, clocks, routing, DRC on 206 of 1,026 windows, LVS, gate-level benches, coverage, mutants, goals among them), after the last ECO stage on run highland_b-route-7's ECO-stage database | highland_b-last-eco-3, dfcfa23 |
-| Setup and hold at SS and FF, partitions | slack at least 0 | `decoder_a` +15.0 ps, +2.2 ps; `decoder_b` +5.1 ps, +2.0 ps | decoder-rebuild-1, 2b4d065 |
-| Slew, partitions | at most 320 ps (kit) | both pass | decoder-rebuild-1 |
-| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 37.8 ps (SS), 32.4 ps (FF); `decoder_b` 82.5 ps (SS) | decoder-rebuild-1, 2b4d065 |
+| Setup and hold at SS and FF, partitions | slack at least 0 | `decoder_a` +22.2 ps, +1.9 ps; `decoder_b` +9.7 ps, +3.7 ps | clean-1, c53ec92 |
+| Slew, partitions | at most 320 ps (kit) | both pass | clean-1 |
+| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.8 ps (SS), 32.0 ps (FF); `decoder_b` 57.0 ps (SS), 39.7 ps (FF), since the clock ECO delays a register on a net that feeds other clock buffers at its own pin (82.5 ps before) | clean-1, c53ec92 (script run on the partitions' databases while the tops were built) |
 | Port registers against the mean clock arrival | within 5% of the period (the command's bar on this kit) | partitions pass; `highland_a` 24.9 ps at SS (`pma_flag[2]_reg`), pass; `highland_b` 21.7 ps at FF, pass | decoder-eco-3; decoder_b-eco-4; highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Setup at SS, tops | slack at least 0 | `highland_a` +11.8 ps, +134.7 ps at TT, +187.1 ps at FF; `highland_b` +12.0 ps, +132.8 ps at TT, +188.5 ps at FF; both worst at `dec_ready` into the east column's second output register | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Hold at SS and FF, tops | slack at least 0 | `highland_a` +31.2 ps at SS, +5.2 ps at FF; `highland_b` +23.9 ps at SS, +3.0 ps at FF | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Slew, tops | at most 320 ps (kit) | no pin over the limit at any corner in either revision (worst 296 ps at SS in both) | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Top's clock tree against the partitions (own script, routed) | registers with the partitions' registers, within 30 ps | `highland_a` passes: top's registers skew 45.8 ps (SS), 44.9 ps (FF); partitions -3.8 to +5.0 ps from the top's at SS, +6.8 to +23.9 ps at FF; ring clock skew 10.7 ps; `highland_b` passes (script run by hand, since make stops it behind `decoder_b`'s own miss): skew 41.5 ps (SS), 46.1 ps (FF); partitions -10.9 to +11.7 ps at SS, -2.6 to +23.5 ps at FF; ring 30.7 ps | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Flat timing across the hierarchy (own script) | slack at least 0 | both revisions pass in both modes at SS and FF: revision A func setup +8.5 ps and hold +15.4 ps at SS, hold +4.0 ps at FF, shift hold +26.0 ps (SS) and +8.5 ps (FF); revision B func setup +4.3 ps and hold +19.5 ps at SS, hold +2.1 ps at FF, shift hold +23.9 ps (SS) and +3.0 ps (FF) | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
-| Static IR drop, partition share | at most 0.4% | 0.27% (both) | decoder-rebuild-1 |
+| Static IR drop, partition share | at most 0.4% | 0.27% (both) | clean-1 |
 | Static IR drop, top share | at most 1.6% | `highland_a` 0.65% (VSS, 4.6 mV); `highland_b` 0.52% (VDD, 3.6 mV) | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | DRC and LVS | clean | DRC clean on the windows that the command samples at every level (`highland_a` 228 of 1,140, `highland_b` 206 of 1,026); the router's report clean and LVS by tracing metal to the cells' pins passing at every level | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23; decoder-rebuild-1 |
 | Scan chains (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops; `highland_a` 20 chains, 40,806 flops with the partitions, on the final netlists (revision B's chains are traced in its layout, not simulated) | decoder-eco-3, 910b4e8; highland_a-last-eco-3, fb2d410 |
 | Control outputs after reset (own four-state simulation of the RTL) | none unknown | pass, 8,018 checks | RTL at fb2d410 |
-| SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 3.6% (`highland_a`), 3.8% (`highland_b`) | decoder-eco-3; decoder_b-eco-4; highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
-| Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 45.0% routed on the goal outline, since the outer channels are at their minimum and the strip is held at 7.02 um for the streams' tracks | decoder-eco-3; highland_a-last-eco-3, dfcfa23 |
-| Utilization, revision B (own script) | 55% partition, 54% top | 56.1% partition; top 47.5% routed on the goal outline | decoder_b-eco-4; highland_b-last-eco-3, dfcfa23 |
+| SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 3.6% (`highland_a`), 3.8% (`highland_b`) | clean-1 (partitions); highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top 45.0% routed on the goal outline, since the outer channels are at their minimum and the strip is held at 7.02 um for the streams' tracks (see Open misses) | clean-1, c53ec92; highland_a-last-eco-3, dfcfa23 |
+| Utilization, revision B (own script) | 55% partition, 54% top | 56.0% partition (56.02%, 1.02 points over); top 47.5% routed on the goal outline (see Open misses) | clean-1, c53ec92; highland_b-last-eco-3, dfcfa23 |
 | B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 67 west, 63 south and 83 east pins exact; the four flags keep their layer and x on B's north edge | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | B's netlists against A's (own proof, `make revision-match`, scan enable held off) | equivalent at every level | `decoder_b` against `decoder_a`: 29,589 of 29,589 compared points proven, 144 s; `highland_b` against `highland_a` (partition netlist as a block): 10,458 of 10,458 proven, 23 s | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23; partitions of decoder-rebuild-1 |
 | Die area, goal of the specification | `decoder_a` 22,620, `decoder_b` 21,110, `highland_a` 108,000, `highland_b` 100,880 um2 at most | partitions 22,339 and 20,710 um2 (sign-off goals pass); `highland_a` 107,920 um2, the sign-off goal passes (highland_a-route-7); `highland_b` 100,430 um2, the sign-off goal passes (highland_b-route-7) | decoder-rebuild-1, 2b4d065; highland_a-route-7, highland_b-route-7, c9b64f2 |
@@ -89,10 +91,41 @@ setup +11.8 ps in A and +12.0 ps in B, hold +5.2 ps and +3.0 ps, no slew
 pin over the limit, the router's report clean), and their clock-tree,
 flat-timing, pin-match, netlist-match, frame-time and hand-off scripts
 pass; only their utilization (45.0% and 47.5% against 50% and 54%) stays
-listed. Both partitions were rebuilt by make from an empty build folder in
-run decoder-rebuild-1 and pass sign-off, `decoder_a` with the current ECO
-stage; `decoder_b`'s utilization (56.1%) and register skew (82.5 ps) stay
-listed.
+listed. Both partitions were then built by one `make signoff` from a
+clean checkout (run clean-1) and pass sign-off. In that run the clock ECO
+delays a register on a clock net that also feeds other clock buffers at its
+own pin, instead of at the net's driver, which had delayed every branch
+below it: `decoder_b`'s register skew fell from 82.5 ps to 57.0 ps and
+passes, and only its utilization (56.0%) stays listed.
+
+## Open misses
+
+Each miss below stands in `signoff/pending` with its figure.
+
+| Miss | Best figure | Cause |
+|---|---|---|
+| Utilization of both tops (own script) | 45.0% in A and 47.5% in B against 50% and 54% (run highland_a-last-eco-3, dfcfa23) | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops now need 2,465 and 2,438 um2. |
+| Utilization of `decoder_b` (own script) | 56.0% (56.02%) against 55%, 1 point of tolerance (run clean-1, c53ec92) | The cut of 13.23 um was sized at synthesis, before the ECO stage's 849 hold buffers. |
+
+Three different attempts missed the tops' utilization:
+
+| Attempt | Run, commit | Result |
+|---|---|---|
+| A thinner south strip | highland_a-place-1 (81c317f), a trial of highland_a-route-4, highland_a-route-5 (7747eb3) | At 4.32 um and 6.48 um detailed placement failed (DPL-0036). At 7.02 um, with the middle logic in the strip, the global router sent 251 (A) and 318 (B) nets round it and setup missed by 909.8 ps after the final stage. |
+| A fuller east column | highland_a-route-6 (b71ad7d) | At 60% fill instead of 45%, 90 (A) and 86 (B) nets were routed round and setup missed by 161.3 and 143.3 ps at global route, so the column went back to 45%. |
+| The middle logic in a wider middle channel, with the area taken from the west column, now at its hold room alone | highland_a-route-6, highland_a-route-7 (c9b64f2) | Taken into the flow: the detoured nets fell from 251 to 63 in A, and the tops rose from 43.0% and 45.9% (run highland_a-route-2) to 44.8% and 47.3%. |
+
+With the strip at the 5.40 um that its own logic needs and the east column
+at 60%, both refused above, A would reach only about 48.3% and B about
+51.1% (arithmetic on the measured areas, not run), so no change within
+the measured limits closes this miss. A larger top or smaller partitions
+would give the channels and strip their room back.
+
+For `decoder_b`, the clock ECO change of commit c53ec92 took the figure
+from 56.08% to 56.02% through fewer hold buffers. The next attempt is a cut
+two rows shorter (12.69 um), which gives about 55.8% and moves
+`highland_b`'s outline to about 100,733 um2, inside its goal of 100,880
+um2; it needs both levels of revision B built and signed off again.
 
 ## RTL freeze
 
