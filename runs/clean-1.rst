@@ -144,10 +144,27 @@ The flow's own figures up to the ECO stage::
 
     highland_a  Timing global_route: setup WNS -14.7 ps, TNS -100.5 ps, hold WNS 5.5 ps
     highland_a  Timing final: setup WNS -49.8 ps, TNS -468.2 ps, hold WNS -5.2 ps
-    highland_a  Timing eco: setup WNS -22.2 ps, TNS -70.8 ps, hold WNS 5.4 ps (pass 1)
+    highland_a  Timing eco: setup WNS -22.2 ps, TNS -70.8 ps, hold WNS 5.4 ps
     highland_b  Timing global_route: setup WNS 0.3 ps, TNS 0.0 ps, hold WNS 0.6 ps
     highland_b  Timing final: setup WNS -95.5 ps, TNS -317.9 ps, hold WNS -14.1 ps
 
 Global routing took under three minutes with no overflow. Detailed routing
 took 26 minutes in A (0 violations) and 43 minutes in B (1 violation left
 for the ECO stage), against 21 and 55 minutes in run highland_a-route-7.
+
+highland_a's ECO stage left 0 violations and the same figures in both
+passes (52 minutes in pass 2, beside the partitions' sign-off). Its clock
+ECO inserted no buffers at the top (``Clock ECO: 0 buffers on 0 groups``,
+after the top's own clock balance), so the change of commit c53ec92 did not
+act there.
+
+Where the run stood
+-------------------
+
+When this record was last written, pass 2 was in highland_a's last ECO
+stage (round 1, from 04:20 UTC) and highland_b's ECO stage. The tops'
+sign-off, the project's scripts and ``signoff run --release`` at each level
+are still to come. The build folder is kept outside the checkout, so that
+``make signoff`` in the same checkout can go on from the last finished
+stage; any commit between passes is named in this record.
+
