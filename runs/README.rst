@@ -55,6 +55,8 @@ highland_a-last-eco-3 dfcfa23  sign-off        +11.8     0        +5.2    0     
 highland_b-last-eco-3 dfcfa23  sign-off        +12.0     0        +3.0    0         0       2,438
 decoder_a-clean-1     c53ec92  sign-off        +22.2     0        +1.9    0         0       9,235
 decoder_b-clean-1     c53ec92  sign-off        +9.7      0        +3.7    0         0       9,285
+highland_a-clean-1    a58fdae  sign-off        +14.2     0        +1.8    0         0       2,457
+highland_b-clean-1    a58fdae  last ECO        -61.1     -218.6   -1.1    -         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:

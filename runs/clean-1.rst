@@ -158,13 +158,115 @@ ECO inserted no buffers at the top (``Clock ECO: 0 buffers on 0 groups``,
 after the top's own clock balance), so the change of commit c53ec92 did not
 act there.
 
-Where the run stood
--------------------
+Last ECO stage and sign-off of highland_a
+-----------------------------------------
 
-When this record was last written, pass 2 was in highland_a's last ECO
-stage (round 1, from 04:20 UTC) and highland_b's ECO stage. The tops'
-sign-off, the project's scripts and ``signoff run --release`` at each level
-are still to come. The build folder is kept outside the checkout, so that
-``make signoff`` in the same checkout can go on from the last finished
-stage; any commit between passes is named in this record.
+====================  ==============================================
+Stage                 highland_a
+====================  ==============================================
+Last ECO, round 1     11 chains rebuilt, 311 cells changed, 328 nets
+(20 min)              global-routed in 11,634 um for 8,301 um of
+                      half-perimeter (none over 100 um round), 0
+                      violations; setup +15.9 ps, hold +4.7 ps, no
+                      slew pin over the limit
+Last ECO, round 2     21 slew misses at the margin, 8 buffers, 1
+(15 min)              resize; 0 violations; setup +15.9 ps, hold
+                      +4.7 ps; 1 pin over the slew limit after it
+Route clean-up        no violation, the database taken over
+====================  ==============================================
 
+``signoff run --record signoff/highland_a.toml``::
+
+    SIGNOFF FAIL highland_a (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    fail slew/func/SS: 1 pins over; worst _10886_/Y 0.3229 ns (at most 0.32)
+
+==============================  ==============================================
+Check                           highland_a-clean-1
+==============================  ==============================================
+Setup at SS, TT, FF             +14.2, +119.4, +171.0 ps
+Hold at SS, TT, FF              +25.9, +13.7, +1.8 ps
+Slew over 320 ps                1 pin at SS (``_10886_/Y``, 322.9 ps)
+Port registers against the      25.1 ps at SS (``pma_flag[0]_reg``)
+mean clock arrival
+IR drop                         VDD 0.59%, VSS 0.65%
+DRC                             0 on 228 of 1,140 windows
+LVS (metal traced to pins)      0 of 17,321 nets open, no shorts
+Mutants                         28 of 30, control 19 of 20
+Coverage                        lines 99.9%, branches 99.7%
+Every other check               pass
+==============================  ==============================================
+
+The pin is an inverter (``INVx1``) at x = 150 um in the south strip that
+drives ``decoder_llr_data[100]`` 73 um east to ``u_decoder1``'s
+``llr_data[36]`` pin. Round 2 did not route that net again, yet its
+extracted wire grew from 19.3 fF to 22.5 fF between the rounds' extractions
+(slew 281 ps after round 1, 322.9 ps after round 2), as the router's
+rework around it moved its wire. Round 2's repair uses a 15% slew margin
+(272 ps) but did not resize or buffer this driver, and no later stage
+repairs slew. The cause inside round 2's repair was not found in this run.
+
+Last ECO stage of highland_b
+----------------------------
+
+highland_b's ECO stage took 70 minutes (setup -61.1 ps, hold -1.1 ps, 0
+violations). Its last ECO stage stopped in round 1, at the first move of
+the setup repair, after the chain rebuild and ``repair_design`` (114 slew
+misses at the margin, 73 buffers, 25 resizes)::
+
+    0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -61.123 | -177.3 | -221.8 | 55 | gen_lane\[0\].u_reader.slot_written\[6\]_reg/D
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The setup repair's move sequence begins with removing buffers, which on
+a routed database makes the incremental global router merge two nets'
+routes. A scratch run of the same round with that move left out
+(``-sequence "sizeup,swap,buffer,vt_swap"``) went past the point of
+failure and ended its setup repair at +13.8 ps with the 15 ps margin.
+
+The project's scripts
+---------------------
+
+``make signoff`` ran the scripts once every level that it could build was
+signed off:
+
+==================================  ============================================
+Script                              Result
+==================================  ============================================
+Utilization                         ``decoder_a`` 51.7%, pass; ``decoder_b``
+                                    56.0%, fails; ``highland_a`` 44.9%, fails
+SLVT share                          0.3%, 0.3%, 3.5% (``highland_a``), pass
+Clock tree, SS / FF                 ``decoder_a`` 33.8 / 32.0 ps; ``decoder_b``
+                                    57.0 / 39.7 ps; ``highland_a`` 47.3 / 45.4
+                                    ps, partitions -11.9 to +0.5 ps (SS) and
+                                    +4.6 to +20.4 ps (FF) from the top's, ring
+                                    9.0 / 7.0 ps: pass
+Flat timing, revision A             func setup +13.7 ps, hold +14.3 ps (SS),
+                                    +3.3 ps (FF); shift setup +455.7 ps, hold
+                                    +20.7 ps (SS), +6.9 ps (FF): pass
+Scan flush                          ``decoder_a`` 4 chains, 9,448 flops;
+                                    ``highland_a`` 20 chains, 40,806 flops: pass
+Four-state                          8,018 checks: pass
+B against A, ``decoder``            29,589 of 29,589 points proven: pass
+Frame time, revision A              ``decode_cycles`` 1200,
+                                    ``frame_interval_cycles`` 300: pass
+Hand-off check, revision A          pins of LEF, GDS and database agree; model
+                                    port timing within 2 ps of flat timing
+                                    (scan ports within 100 ps): pass
+Refusal checks                      scan, four-state, netlist-match and
+                                    hand-off refusals pass; the layout
+                                    refusals stopped at the step that breaks
+                                    ``highland_b``'s database, so the flat
+                                    timing refusal after it did not run
+Everything of highland_b            not run: no database
+==================================  ============================================
+
+``make signoff`` ended with exit status 2 at 05:23 UTC.
+
+What is next
+------------
+
+Neither top is signed off by this run, so release 1.0 waits. The next run
+leaves the buffer removal out of the last ECO stage's setup repair, and
+repairs the slew pins that a round's detailed route leaves, before
+``make signoff`` is run again (both change the tops' last ECO stage, so
+both tops' last ECO stages run again; the partitions and the tops' earlier
+stages stand).

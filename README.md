@@ -14,13 +14,14 @@ level `highland`, in two outlines (revisions A and B).
 
 *`highland_a` (upper) and `highland_b` (lower) after the last ECO stage and the route clean-up (run highland_a-last-eco-3, commit dfcfa23), on their outline goals of 108,000 and 100,880 um2: the six frame slots in the west column, the four decoder partitions with the wider middle channel that holds the ring node, counters and snapshot, the reorder buffers in the east column and the pipeline strip along the south edge; B's partitions are 13.23 um lower.*
 
-Each of the four levels reads **SIGNOFF PASS** in its latest sign-off run:
-the partitions in run clean-1, the first `make signoff` from a clean
-checkout, and the tops in run highland_a-last-eco-3, which stood on the
-partitions of run decoder-rebuild-1. Run clean-1 has not yet finished its
-tops (its record says how far it got), so no single run has yet given
-every level's verdict and every script's at one commit, and the design is
-not released. The project's own utilization check misses at both tops and
+Run clean-1, the first `make signoff` from a clean checkout, built and
+signed off both partitions (**SIGNOFF PASS**) and `highland_a`, which reads
+SIGNOFF FAIL on one pin 2.9 ps over the slew limit; `highland_b`'s last ECO
+stage stopped in the global router (GRT-0703), so that run gave it no
+verdict. The tops' **SIGNOFF PASS** in the table below comes from run
+highland_a-last-eco-3, on the partitions of run decoder-rebuild-1; the
+current flow does not rebuild those databases. The design is therefore not
+released. The project's own utilization check also misses at both tops and
 at `decoder_b`. `signoff run --release` on the earlier databases read
 SIGNOFF PASS at all four levels (record release-trial-1, at commit
 fdc8ca4); it does not judge the project's own scripts, and it is not
@@ -45,7 +46,7 @@ and are estimates.
 | Port registers against the mean clock arrival | within 5% of the period (the command's bar on this kit) | partitions pass; `highland_a` 24.9 ps at SS (`pma_flag[2]_reg`), pass; `highland_b` 21.7 ps at FF, pass | decoder-eco-3; decoder_b-eco-4; highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Setup at SS, tops | slack at least 0 | `highland_a` +11.8 ps, +134.7 ps at TT, +187.1 ps at FF; `highland_b` +12.0 ps, +132.8 ps at TT, +188.5 ps at FF; both worst at `dec_ready` into the east column's second output register | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Hold at SS and FF, tops | slack at least 0 | `highland_a` +31.2 ps at SS, +5.2 ps at FF; `highland_b` +23.9 ps at SS, +3.0 ps at FF | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
-| Slew, tops | at most 320 ps (kit) | no pin over the limit at any corner in either revision (worst 296 ps at SS in both) | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
+| Slew, tops | at most 320 ps (kit) | no pin over the limit at any corner in either revision (worst 296 ps at SS in both); in run clean-1 (a58fdae) `highland_a` has one pin at 322.9 ps at SS, left by the last ECO stage's round 2 | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Top's clock tree against the partitions (own script, routed) | registers with the partitions' registers, within 30 ps | `highland_a` passes: top's registers skew 45.8 ps (SS), 44.9 ps (FF); partitions -3.8 to +5.0 ps from the top's at SS, +6.8 to +23.9 ps at FF; ring clock skew 10.7 ps; `highland_b` passes (script run by hand, since make stops it behind `decoder_b`'s own miss): skew 41.5 ps (SS), 46.1 ps (FF); partitions -10.9 to +11.7 ps at SS, -2.6 to +23.5 ps at FF; ring 30.7 ps | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Flat timing across the hierarchy (own script) | slack at least 0 | both revisions pass in both modes at SS and FF: revision A func setup +8.5 ps and hold +15.4 ps at SS, hold +4.0 ps at FF, shift hold +26.0 ps (SS) and +8.5 ps (FF); revision B func setup +4.3 ps and hold +19.5 ps at SS, hold +2.1 ps at FF, shift hold +23.9 ps (SS) and +3.0 ps (FF) | highland_a-last-eco-3, highland_b-last-eco-3, dfcfa23 |
 | Static IR drop, partition share | at most 0.4% | 0.27% (both) | clean-1 |
