@@ -83,6 +83,61 @@ proc report_route_detours {names output} {
   }
 }
 
+# Next drive strength of a cell's family and threshold voltage, or none
+proc next_drive {master} {
+  set pattern {^(.*)x(p?)(\d+)(f?)(_ASAP7_75t_.)$}
+  if {![regexp $pattern [$master getName] -> family fraction drive fast suffix]} { return "" }
+  set size [expr {$fraction eq "p" ? "0.$drive" : $drive}]
+  set best ""
+  set best_size inf
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp $pattern [$candidate getName] -> other_family other_fraction other_drive other_fast other_suffix]} {
+        continue
+      }
+      if {$other_family ne $family || $other_suffix ne $suffix} continue
+      set lib_cell [lindex [get_lib_cells -quiet */[$candidate getName]] 0]
+      if {$lib_cell eq "" || [get_property $lib_cell dont_use]} continue
+      set other_size [expr {$other_fraction eq "p" ? "0.$other_drive" : $other_drive}]
+      if {$other_size > $size && $other_size < $best_size} {
+        set best $candidate
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+# Size up each driver whose net reaches within the margin of the slew limit on the extracted wires, since
+# repair_design judges slew on its own placement estimate: in run clean-1 an INVx1 driving 73 um into a partition
+# read 195.9 ps there and 281.2 ps extracted, was left as it was, and reached 322.9 ps after round 2's detailed route
+proc upsize_slow_drivers {margin} {
+  set limit [expr {[sta::max_slew_check_limit] * (1.0 - $margin / 100.0)}]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set worst 0
+      foreach term [$net getITerms] {
+        foreach pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]] {
+          set slew [get_property $pin slew_max]
+          if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+      }
+      if {$worst <= $limit} continue
+      set bigger [next_drive $master]
+      if {$bigger eq ""} continue
+      $inst swapMaster $bigger
+      incr resized
+      break
+    }
+  }
+  puts [format "Last ECO: %d drivers sized up, whose nets reached over %.0f ps on the extracted wires" $resized $limit]
+}
+
 # One round: repair, legalize the changed cells, route again what changed, write the database and extract
 proc repair_round {round source reroute markers output} {
   global build_dir
@@ -103,6 +158,10 @@ proc repair_round {round source reroute markers output} {
     }
   }
 
+  # Size up the drivers that the extracted wires bring near the slew limit, while no net is estimated yet, since
+  # an edit after the estimates stops the repair (EST-0104)
+  upsize_slow_drivers 15
+
   # Estimate every net from the placement and read the extracted parasitics over the estimates again, so that a net
   # that the rebuild or repair changes is timed on its placement estimate. Without the estimates such a net fell
   # back to wire load models (EST-0027): round 2 read its three resizes as +9 ps on revision A's worst path, and
@@ -115,7 +174,10 @@ proc repair_round {round source reroute markers output} {
   # extraction against sign-off's, which read revision B's worst path 5 ps slower (run highland_a-route-7) and
   # revision A's 6 ps slower (run highland_a-last-eco-1)
   repair_design -slew_margin 15 -cap_margin 10
-  repair_timing -setup -setup_margin 15 -max_passes 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+
+  # Leave buffers in place, since removing one on the routed database made the incremental global router stop on
+  # revision B's first move in run clean-1 (GRT-0703, no segment at a pin position)
+  repair_timing -setup -setup_margin 15 -max_passes 10 -sequence "sizeup,swap,buffer,vt_swap"
   repair_timing -hold -hold_margin 3
 
   # Move the cells off the places where the last detailed route left a wire against the supply: in revision B a

@@ -203,7 +203,13 @@ extracted wire grew from 19.3 fF to 22.5 fF between the rounds' extractions
 (slew 281 ps after round 1, 322.9 ps after round 2), as the router's
 rework around it moved its wire. Round 2's repair uses a 15% slew margin
 (272 ps) but did not resize or buffer this driver, and no later stage
-repairs slew. The cause inside round 2's repair was not found in this run.
+repairs slew. A scratch run of round 2's first steps on round 1's database
+showed why: ``repair_design`` judges slew on its own placement estimate,
+which reads this pin at 195.9 ps, while the extracted wires that the round
+reads for timing give 281.2 ps; after ``repair_design`` the pin was
+unchanged. On the signed database, 37 pins lie within the 15% margin of the
+limit on the extracted wires, most of them on the ``llr_data`` nets from
+the south strip into the partitions.
 
 Last ECO stage of highland_b
 ----------------------------
@@ -261,12 +267,30 @@ Everything of highland_b            not run: no database
 
 ``make signoff`` ended with exit status 2 at 05:23 UTC.
 
+Changes after the run
+---------------------
+
+The commit after b39edea changes the last ECO stage in two ways, each tried in a
+scratch run from this run's databases (not yet in a ``make signoff``):
+
+* The setup repair no longer removes buffers. highland_b's round 1 without
+  that move went past the point where the run had stopped (setup +13.8 ps
+  at the end of its repair, with the 15 ps margin).
+* Before each round's ``repair_design``, every driver whose net reaches
+  over 272 ps (the limit less the 15% margin) on the extracted wires is
+  sized up one drive strength in its family and threshold voltage. On
+  highland_a's round 1 database that sized up 29 drivers (26 inverters,
+  most on nets into the partitions' ``llr_data`` pins, an
+  ``SDFHx1``, two ``BUFx6f``). Round 2 then routed again with 0
+  violations, setup +15.9 ps and hold +4.9 ps (its own figures), and no
+  pin over the limit: the worst slew on the extracted wires is 272.3 ps,
+  47.7 ps inside the limit (322.9 ps in the run), and ``_10886_/Y`` reads
+  150.7 ps as an ``INVx2``.
+
 What is next
 ------------
 
-Neither top is signed off by this run, so release 1.0 waits. The next run
-leaves the buffer removal out of the last ECO stage's setup repair, and
-repairs the slew pins that a round's detailed route leaves, before
-``make signoff`` is run again (both change the tops' last ECO stage, so
+Neither top is signed off by this run, so release 1.0 waits for the next
+``make signoff``. Both changes above are in the tops' last ECO stage, so
 both tops' last ECO stages run again; the partitions and the tops' earlier
-stages stand).
+stages stand, since their recorded inputs are unchanged.
