@@ -270,7 +270,7 @@ Everything of highland_b            not run: no database
 Changes after the run
 ---------------------
 
-The commit after b39edea changes the last ECO stage in two ways, each tried in a
+Commit 4d2c4be changes the last ECO stage in two ways, each tried in a
 scratch run from this run's databases (not yet in a ``make signoff``):
 
 * The setup repair no longer removes buffers. highland_b's round 1 without
