@@ -138,6 +138,73 @@ proc upsize_slow_drivers {margin} {
   puts [format "Last ECO: %d drivers sized up, whose nets reached over %.0f ps on the extracted wires" $resized $limit]
 }
 
+# Take up the nets of the cells whose pins the detailed router found without an access point (DRT-1231), inside an
+# incremental global route, so that they get new guides
+proc release_pins {pin_names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach pin_name $pin_names {
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "Last ECO: the route stopped on $pin_name, whose cell is not in the design" }
+    set nets [dict keys [signal_nets [list $inst]]]
+    puts "Last ECO: $pin_name had no access point; [llength $nets] nets of [$inst getName] routed again"
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      $term disconnect
+      $term connect $net
+    }
+    destroy_wires $nets
+  }
+  global_route -end_incremental -allow_congestion
+}
+
+# Detailed route of a round, then fill, write, extract and time it. The database stands written as it was before
+# the route. When the router stops on a pin without an access point (DRT-1231), the round goes on in a session of
+# its own from that database, with the pin's cell's nets taken up. A second detailed route in the same session, as
+# the ECO stage's procedure runs it, ended its first pass on revision B's round 1 at 17,159 violations and stalled at
+# 2,760 after 32 (run clean-1; run highland_a-last-eco-3 stalled at 238 and 365 so); in a session of its own the
+# same route ended its first pass at 5,943 and its fifth at 57 (scratch run from run clean-1's database). A third
+# stop fails the stage.
+proc route_round {round output pin_names} {
+  global build_dir
+  set report $build_dir/${output}_drc.rpt
+  write_db $build_dir/${output}_unrouted.odb
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 32 -drc_report_iter_step 8 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    if {[llength $pin_names] >= 2 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "Last ECO: detailed route stopped: $message"
+    }
+    lappend pin_names $pin_name
+    puts "Last ECO: detailed route stopped on $pin_name without an access point; round $round goes on in a session of\
+      its own"
+    set log $build_dir/logs/last_eco_${round}_restart[llength $pin_names]
+    set ::env(ECO_NO_ACCESS) $pin_names
+    set status [catch {exec openroad -no_init -exit -threads $::env(THREADS) -log $log.log flow/lib/stage.tcl \
+      > $log.out 2>@1} result]
+    unset ::env(ECO_NO_ACCESS)
+    set channel [open $log.out]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(Timing|Slew|Routing|Last ECO|Cells|Design area)} $line]} { puts $line }
+    }
+    close $channel
+    if {$status} { error "Last ECO: the session that routes round $round again failed, see $log.out" }
+    exit
+  }
+  file delete $build_dir/${output}_unrouted.odb
+  report_route_faults $report
+  write_routed $output
+  extract_routed $output
+  report_timing_summary last_eco_$round
+  slew_violators "after round $round"
+  report_design_area
+  report_vt_share
+}
+
 # One round: repair, legalize the changed cells, route again what changed, write the database and extract
 proc repair_round {round source reroute markers output} {
   global build_dir
@@ -210,11 +277,7 @@ proc repair_round {round source reroute markers output} {
   destroy_wires [dict keys $dirty]
   global_route -end_incremental -allow_congestion
   report_route_detours [dict keys $dirty] $output
-  detailed_route_eco $build_dir/${output}_drc.rpt {-droute_end_iter 32 -drc_report_iter_step 8}
-  report_route_faults $build_dir/${output}_drc.rpt
-  write_routed $output
-  extract_routed $output
-  report_timing_summary last_eco_$round
+  route_round $round $output {}
 }
 
 # Round 1 takes the ECO stage's database and may rebuild chains and buffer; round 2 takes round 1's and repairs what
@@ -222,6 +285,18 @@ proc repair_round {round source reroute markers output} {
 # it is routed. Each round writes its database before extraction, which drops the router's patches.
 set round $::env(ECO_ROUND)
 lassign [dict get {1 {6_eco 7_1_eco} 2 {7_1_eco 7_2_eco}} $round] source output
+
+# A session that routes a round again after a stop on a pin without an access point starts from the round's
+# database as it stood before the route
+if {[info exists ::env(ECO_NO_ACCESS)]} {
+  load_design $build_dir/${output}_unrouted.odb 1
+  set_flow_routing
+  set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
+  release_pins $::env(ECO_NO_ACCESS)
+  route_round $round $output $::env(ECO_NO_ACCESS)
+  exit
+}
+
 load_design $build_dir/$source.odb 1
 set_flow_routing
 # The incremental global route keeps no reserve of tracks. With the flow's 15% reserve it found revision B's south
@@ -250,6 +325,3 @@ remove_fillers
 set faulty [report_nets $build_dir/${source}_drc.rpt]
 puts "Last ECO: [llength $faulty] nets named by the violations that $source's detailed route left"
 repair_round $round $source $faulty [supply_markers $build_dir/${source}_drc.rpt] $output
-slew_violators "after round $round"
-report_design_area
-report_vt_share
