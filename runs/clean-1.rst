@@ -37,6 +37,26 @@ Pass 2, from 02:42 UTC      a58fdae   The same checkout, fast-forwarded to the
                                       fix, and ``make -j4 THREADS=7 signoff``
                                       again: make redid the stages whose
                                       recorded inputs had changed.
+Pass 3, from 05:59 UTC      085f068   Fast-forwarded to the last ECO stage's
+                                      fix of commit 4d2c4be; cut off by the
+                                      end of the working session in the tops'
+                                      last ECO stages.
+Pass 4, from 06:55 UTC      085f068   ``make -j4 THREADS=7 signoff`` again:
+                                      both partitions signed off again
+                                      (SIGNOFF PASS, the same figures).
+                                      highland_a's last ECO stage was killed
+                                      by the kernel's out-of-memory killer
+                                      (below) and built again by ``make
+                                      THREADS=7 build/highland_a/7_eco.odb``;
+                                      highland_b's stalled in its detailed
+                                      route (below) and was stopped.
+Pass 5, from 08:52 UTC      6078f05   Fast-forwarded to the fix of the
+                                      detailed route's restart; ``make -j2
+                                      THREADS=7 highland_a-gds
+                                      highland_b-gds`` built both tops' last
+                                      ECO stages, then ``make -j4 THREADS=7
+                                      signoff`` signed off every level and
+                                      ran the project's scripts.
 ==========================  ========  ==========================================
 
 Pass 1 stopped in highland_a's last ECO stage::
@@ -286,6 +306,60 @@ scratch run from this run's databases (not yet in a ``make signoff``):
   pin over the limit: the worst slew on the extracted wires is 272.3 ps,
   47.7 ps inside the limit (322.9 ps in the run), and ``_10886_/Y`` reads
   150.7 ps as an ``INVx2``.
+
+Passes 3 to 5: the tops' last ECO stage again
+---------------------------------------------
+
+Pass 4 ran both partitions' sign-off and both tops' last ECO stages side by
+side, with a scratch run of ``decoder_b`` beside them (the cut trial of run
+decoder_b-cut-1). The kernel's out-of-memory killer then stopped
+highland_a's round 1 in its detailed route::
+
+    Out of memory: Killed process 18273 (openroad.bin) total-vm:8541404kB, anon-rss:7574588kB
+
+The partitions' sign-off runs each keep a dozen tools in flight, so from
+then on no scratch run went beside a sign-off run and a top stage at once.
+
+highland_a's last ECO stage (commit 4d2c4be's), built again on its own:
+
+====================  ==============================================
+Stage                 highland_a
+====================  ==============================================
+Last ECO, round 1     11 chains rebuilt; 104 drivers sized up whose
+(22 min)              nets reached over 272 ps on the extracted
+                      wires; 326 cells changed, 521 nets routed
+                      again (273 globally: 8,906 um for 6,020 um, none
+                      over 100 um round); detailed route from 4,783
+                      violations after its first pass to 0 after its
+                      seventh; setup +16.4 ps, hold +4.2 ps, no slew
+                      pin over the limit
+Last ECO, round 2     10 drivers sized up, 12 cells changed, 24 nets
+(17 min)              routed again; 0 violations; setup +16.4 ps,
+                      hold +4.1 ps, no slew pin over the limit
+Route clean-up        no violation, the database taken over
+====================  ==============================================
+
+Pass 5 built it once more at commit 6078f05; make found the route
+clean-up's recorded inputs unchanged, so round 2's database came out byte
+for byte equal to pass 4's, and the sign-off database and GDS stood.
+
+highland_b's round 1 stopped in its detailed route on a pin without an
+access point, at 40% of its first pass (1,851 violations by then)::
+
+    [ERROR DRT-1231] Pin gen_lane\[0\].u_reorder.status_first\[4\]_reg/SE does not have access point
+
+The stage took up that cell's five nets and ran the detailed route again
+in the same session, as the ECO stage's procedure does. That route ended
+its first pass at 17,159 violations and its 32nd at 2,760; round 2 began
+from that database, ended its first pass at 6,731 and its second at 737,
+and stopped on another pin (``gen_lane\[0\].u_reader.written_copy\[1\]_reg/D``),
+after which it would have restarted in the same session again, so the run
+was stopped. Run highland_a-last-eco-3 had shown the same pattern (17,420
+and 18,122 violations after the restarted route's first pass, against
+5,268 and 6,197 at the first start). A scratch run of round 1 with the
+route started again in a session of its own, from the database as it
+stood before the route, ended its first pass at 5,943 violations and its
+fifth at 57. Commit 6078f05 takes that into the last ECO stage.
 
 What is next
 ------------
