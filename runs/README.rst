@@ -57,6 +57,7 @@ decoder_a-clean-1     c53ec92  sign-off        +22.2     0        +1.9    0     
 decoder_b-clean-1     c53ec92  sign-off        +9.7      0        +3.7    0         0       9,285
 highland_a-clean-1    a58fdae  sign-off        +14.2     0        +1.8    0         0       2,457
 highland_b-clean-1    a58fdae  last ECO        -61.1     -218.6   -1.1    -         -       -
+decoder_b-cut-1       none     ECO stage       -32.9     -163.9   +0.0    0         -       9,092
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -87,3 +88,4 @@ Records:
 * :doc:`release-trial-1`, ``signoff run --release`` at each level on the databases of decoder-rebuild-1 and highland_a-last-eco-3
 * :doc:`clean-1`, the first ``make signoff`` from a clean checkout, which covers decoder_a-clean-1,
   decoder_b-clean-1, highland_a-clean-1 and highland_b-clean-1
+* :doc:`decoder_b-cut-1`, a scratch run of decoder_b with its cut two rows shorter
