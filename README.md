@@ -122,11 +122,16 @@ at 60%, both refused above, A would reach only about 48.3% and B about
 the measured limits closes this miss. A larger top or smaller partitions
 would give the channels and strip their room back.
 
-For `decoder_b`, the clock ECO change of commit c53ec92 took the figure
-from 56.08% to 56.02% through fewer hold buffers. The next attempt is a cut
-two rows shorter (12.69 um), which gives about 55.8% and moves
-`highland_b`'s outline to about 100,733 um2, inside its goal of 100,880
-um2; it needs both levels of revision B built and signed off again.
+Two attempts have missed `decoder_b`'s utilization:
+
+| Attempt | Run, commit | Result |
+|---|---|---|
+| Fewer hold buffers through the clock ECO, which delays a register on a mixed clock net at its own pin | clean-1, c53ec92 | Taken into the flow: hold buffers 1,052 to 849, utilization 56.08% to 56.02%, still 0.02 point over the tolerance |
+| A cut two rows shorter (12.69 um for 13.23 um), the most that keeps `highland_b` inside its die-area goal | decoder_b-cut-1 (scratch, on 085f068, four threads) | Utilization 54.9%, but the ECO stage ended at setup -32.9 ps (+13.1 ps at the final stage), so the cut was not taken in |
+
+A third attempt would take the shorter cut through the committed flow at
+seven threads and close the ECO stage's setup there, and then build and
+sign off `highland_b` on the outline that it gives.
 
 ## RTL freeze
 
