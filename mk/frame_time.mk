@@ -9,7 +9,8 @@ KIT_LOGIC_LIBERTY := $(foreach flavour,L SL R,$(foreach group,AO_$(flavour)VT_SS
   INVBUF_$(flavour)VT_SS_nldm_220122 OA_$(flavour)VT_SS_nldm_211120 SIMPLE_$(flavour)VT_SS_nldm_211120,\
   $(KIT_LIBERTY)/asap7sc7p5t_$(group).lib.gz))
 PHYSICAL_CELLS := TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
-GATE_MODELS := $(FRAME_TIME_OUT)/cells.v tests/models/SDFHx1_ASAP7_75t_L.sv tests/models/ICGx1_ASAP7_75t_R.sv \
+# The scan flops in every drive strength, since the last ECO stage sizes up some of them
+GATE_MODELS := $(FRAME_TIME_OUT)/cells.v $(sort $(wildcard tests/models/SDFHx*_ASAP7_75t_L.sv)) tests/models/ICGx1_ASAP7_75t_R.sv \
   $(sort $(wildcard rtl/macros/*.sv))
 
 # Write the logic cells' models from the kit's Liberty files, and empty modules for the physical cells. The kit's

@@ -18,7 +18,8 @@ revision-match-highland: $(BUILD)/highland_a/7_eco.v $(BUILD)/highland_b/7_eco.v
 
 revision-match: revision-match-decoder revision-match-highland
 
-# See the proof refuse a B partition with one gate's function changed, and one with a register renamed
+# See the proof refuse a B partition with one gate's function changed, one with a register renamed, and one with a
+# register turned from a rising-edge to a falling-edge scan flop
 revision-match-refuse: $(BUILD)/decoder_a/7_eco.v $(BUILD)/decoder_b/7_eco.v
 	@rm -rf $(REVISION_MATCH_OUT)/refuse
 	@mkdir -p $(REVISION_MATCH_OUT)/refuse
@@ -35,5 +36,12 @@ revision-match-refuse: $(BUILD)/decoder_a/7_eco.v $(BUILD)/decoder_b/7_eco.v
 	  > $(REVISION_MATCH_OUT)/refuse/renamed_register.log 2>&1; then echo "renamed register: the proof passed"; exit 1; fi
 	@grep -E 'FAIL  (every state element|revision B adds)' $(REVISION_MATCH_OUT)/refuse/renamed_register.log || \
 	  { tail -5 $(REVISION_MATCH_OUT)/refuse/renamed_register.log; echo "renamed register: refused for another reason"; \
+	  exit 1; }
+	$(BREAK_NETLIST) change-register $(BUILD)/decoder_b/7_eco.v $(REVISION_MATCH_OUT)/refuse/changed_register.v
+	@if $(REVISION_MATCH) --revision-a $(BUILD)/decoder_a/7_eco.v \
+	  --revision-b $(REVISION_MATCH_OUT)/refuse/changed_register.v --out $(REVISION_MATCH_OUT)/refuse/changed_register \
+	  > $(REVISION_MATCH_OUT)/refuse/changed_register.log 2>&1; then echo "changed register: the proof passed"; exit 1; fi
+	@grep -E 'FAIL  matched state elements keep their function' $(REVISION_MATCH_OUT)/refuse/changed_register.log || \
+	  { tail -5 $(REVISION_MATCH_OUT)/refuse/changed_register.log; echo "changed register: refused for another reason"; \
 	  exit 1; }
 	@echo "revision-match-refuse: every broken netlist refused"

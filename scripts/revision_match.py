@@ -84,6 +84,16 @@ def read_netlist(path):
     return module, instances
 
 
+# A kit cell's function without its drive strength and threshold voltage: the last ECO stage sizes up some registers
+# of one revision and not the other (SDFHx1 to SDFHx2), which leaves their logic as it was
+DRIVE = re.compile(r"^(.*?)x\d+(p\d+)?(DC)?f?_ASAP7_75t_(L|SL|R)$")
+
+
+def function_of(master):
+    match = DRIVE.match(master)
+    return match.group(1) if match else master
+
+
 def state_instances(instances, sequential, blocks):
     return {name: master for name, (master, connected) in instances.items()
             if connected and (master in sequential or master in blocks)}
@@ -165,16 +175,20 @@ def main():
         check(not unknown, f"every connected cell of revision {revision} is a kit cell, an SRAM or a block"
                            f"{first(unknown)}")
 
-    # Registers, clock gates, SRAMs and blocks correspond by instance name and master
+    # Registers, clock gates, SRAMs and blocks correspond by instance name and by function
     print("State elements", flush=True)
     state_a = state_instances(instances_a, sequential, blocks)
     state_b = state_instances(instances_b, sequential, blocks)
     missing = set(state_a) - set(state_b)
     extra = set(state_b) - set(state_a)
-    changed = {name for name in set(state_a) & set(state_b) if state_a[name] != state_b[name]}
+    changed = {name for name in set(state_a) & set(state_b) if function_of(state_a[name]) != function_of(state_b[name])}
+    resized = {name for name in set(state_a) & set(state_b) if state_a[name] != state_b[name]} - changed
     check(not missing, f"every state element of revision A is in revision B{first(missing)}")
     check(not extra, f"revision B adds no state element{first(extra)}")
-    check(not changed, f"matched state elements keep their masters{first(changed)}")
+    check(not changed, f"matched state elements keep their function{first(changed)}")
+    if resized:
+        print(f"      {len(resized)} matched state elements differ only in drive strength or threshold voltage"
+              f"{first(resized)}", flush=True)
     counts = {}
     for name, master in state_a.items():
         if name in state_b:
@@ -193,7 +207,7 @@ def main():
         if os.path.exists(os.path.join(args.out, name)):
             os.remove(os.path.join(args.out, name))
     with open(script, "w") as file:
-        file.write(yosys_script(args, top_a, set(state_a.values()), physical))
+        file.write(yosys_script(args, top_a, set(state_a.values()) | set(state_b.values()), physical))
     print(f"Proof, scan_en at 0 (log {log})", flush=True)
     try:
         result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], stdout=subprocess.DEVNULL,

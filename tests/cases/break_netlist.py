@@ -33,16 +33,27 @@ def rename_register(lines):
     sys.exit("no SDFH register in this netlist")
 
 
+def change_register(lines):
+    """Turn the first rising-edge scan register into a falling-edge one with the same pins and nets."""
+    for number, line in enumerate(lines):
+        match = REGISTER.match(line)
+        if match:
+            lines[number] = line.replace("SDFH", "SDFL", 1)
+            print(f"Changed {match.group(2)} from {match.group(1)} to {match.group(1).replace('SDFH', 'SDFL', 1)}")
+            return
+    sys.exit("no SDFH register in this netlist")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("edit", choices=("change-gate", "rename-register"))
+    parser.add_argument("edit", choices=("change-gate", "rename-register", "change-register"))
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
 
     with open(args.netlist) as file:
         lines = file.readlines()
-    {"change-gate": change_gate, "rename-register": rename_register}[args.edit](lines)
+    {"change-gate": change_gate, "rename-register": rename_register, "change-register": change_register}[args.edit](lines)
     with open(args.output, "w") as file:
         file.writelines(lines)
 
