@@ -10,8 +10,10 @@ nothing inside it. The floorplan and the clock structure inside the block
 are described in the Floorplan document and in the specification, section
 Clocks and modes.
 
-The design is not signed off. The views below come from the best routed
-databases, and every miss that stands is listed under Open items.
+This is release 1.0. Every level of both revisions reads SIGNOFF PASS in
+run clean-1, and in the release runs of record release-1; the views below
+come from that run, and the misses that stand are listed under Known
+limitations.
 
 Views
 -----
@@ -19,10 +21,10 @@ Views
 ``make handoff-a`` (and ``handoff-b``) writes the views of a revision to
 ``build/handoff/a/``, with a listing (``handoff.txt``) that names the run,
 the commit, the size and hash of every file, and any file that is missing.
-Pass the run's name as ``HANDOFF_RUN``. The listings of run
-highland_a-last-eco-3 are kept as runs/highland_a-handoff-4.txt and
-runs/highland_b-handoff-3.txt: both give SIGNOFF PASS at the block and the
-partition, each report having judged the GDS that was handed off.
+Pass the run's name as ``HANDOFF_RUN``. The listings of run clean-1
+are kept as runs/highland_a-handoff-5.txt and runs/highland_b-handoff-4.txt:
+both give SIGNOFF PASS at the block and the partition, each report having
+judged the GDS that was handed off.
 
 ========================  ===================================================================
 File                      Contents
@@ -150,8 +152,8 @@ The block has 20 chains, shifted at 100 MHz with ``scan_en`` high. Chains 0
 to 15 run through the partitions (decoder d on chains 4d to 4d+3), chains
 16 to 18 hold the top's ``clk`` flip-flops and chain 19 its ``ring_clk``
 flip-flops. Every chain of revision A was shifted end to end in simulation
-on the final netlists of run highland_a-last-eco-3; revision B's chains
-were traced in its routed database but not simulated. The chain lengths
+on the final netlists of run clean-1; revision B's chains were traced in
+its routed database but not simulated. The chain lengths
 are under Scan chains.
 
 Checks of the views
@@ -176,15 +178,15 @@ one pin moved by two tracks and a model with one setup arc made 20 ps
 later.
 
 =====================================  =====================================  =====================================
-Check                                  Revision A (highland_a-last-eco-3)     Revision B (highland_b-last-eco-3)
+Check                                  Revision A (highland_a-clean-1)        Revision B (highland_b-clean-1)
 =====================================  =====================================  =====================================
 Pins of LEF, GDS and database          219 pins agree                         219 pins agree
-Model against flat timing, other       within 0.43 ps on 248 port figures     within 0.43 ps on 248 port figures
+Model against flat timing, other       within 0.50 ps on 248 port figures     within 0.44 ps on 248 port figures
 ports
-Model against flat timing, scan ports  within 6.60 ps (clock-to-output of     within 6.71 ps (clock-to-output of
-                                       ``scan_out[1]``)                       ``scan_out[10]``)
-SDC read alone, ``func``               setup +13.9 ps, hold +31.2 ps at SS    setup +11.2 ps, hold +23.9 ps at SS
-SDC read alone, ``shift``              setup +455.9 ps, hold +31.2 ps at SS   setup +456.1 ps, hold +23.9 ps at SS
+Model against flat timing, scan ports  within 6.90 ps (clock-to-output of     within 7.20 ps (clock-to-output of
+                                       ``scan_out[1]``)                       ``scan_out[2]``)
+SDC read alone, ``func``               setup +13.6 ps, hold +25.2 ps at SS    setup +15.5 ps, hold +23.0 ps at SS
+SDC read alone, ``shift``              setup +455.6 ps, hold +24.8 ps at SS   setup +456.1 ps, hold +23.0 ps at SS
 =====================================  =====================================  =====================================
 
 The slacks of the SDC check come from the block's netlist with the
@@ -195,24 +197,23 @@ Known limitations
 -----------------
 
 * Both revisions of the block and of the partition read SIGNOFF PASS
-  (runs highland_a-last-eco-3 and decoder-rebuild-1). The project's own
-  checks still miss the specification's utilization at the top (45.0% in
-  revision A and 47.5% in revision B against 50% and 54%) and in revision
-  B's partition (56.1% against 55%), and the register clock skew inside
-  revision B's partition (82.5 ps at SS against 60 ps). These do not change
-  the views or the figures above.
+  (run clean-1, and the release runs of record release-1). The project's
+  own check still misses the specification's utilization at the top (44.9%
+  in revision A and 47.4% in revision B against 50% and 54%) and in
+  revision B's partition (56.0% against 55%, 1 point of tolerance). These
+  do not change the views or the figures above.
 * The timing models take the partitions from the partition's own model,
   whose checks are scalars taken with a sharp edge at its pins. On the
   partitions' scan chains (``scan_in[15:0]``, ``scan_out[15:0]``) the model
-  differs from flat timing by up to 6.60 ps in revision A and 6.71 ps in
+  differs from flat timing by up to 6.90 ps in revision A and 7.20 ps in
   revision B (table above); the check allows 100 ps there, 1% of the shift
   period, since these ports carry data only in scan shift, at 10 ns.
 * The SRAMs are the kit's placeholder macros: their timing views are typical
   only and stand in at every corner, and they have no layout, so the GDS
   holds empty cells for them.
 * DRC was run on the windows that the sign-off command samples (228 of
-  1,140 in revision A and 206 of 1,026 in revision B, run
-  highland_a-last-eco-3), and LVS by tracing metal to the cells' pins.
+  1,140 in revision A and 206 of 1,026 in revision B, run clean-1), and
+  LVS by tracing metal to the cells' pins.
 
 Tables
 ------

@@ -55,8 +55,8 @@ highland_a-last-eco-3 dfcfa23  sign-off        +11.8     0        +5.2    0     
 highland_b-last-eco-3 dfcfa23  sign-off        +12.0     0        +3.0    0         0       2,438
 decoder_a-clean-1     c53ec92  sign-off        +22.2     0        +1.9    0         0       9,235
 decoder_b-clean-1     c53ec92  sign-off        +9.7      0        +3.7    0         0       9,285
-highland_a-clean-1    a58fdae  sign-off        +14.2     0        +1.8    0         0       2,457
-highland_b-clean-1    a58fdae  last ECO        -61.1     -218.6   -1.1    -         -       -
+highland_a-clean-1    1a40349  sign-off        +13.7     0        +1.2    0         0       2,449
+highland_b-clean-1    1a40349  sign-off        +15.5     0        +5.1    0         0       2,423
 decoder_b-cut-1       none     ECO stage       -32.9     -163.9   +0.0    0         -       9,092
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
@@ -89,3 +89,4 @@ Records:
 * :doc:`clean-1`, the first ``make signoff`` from a clean checkout, which covers decoder_a-clean-1,
   decoder_b-clean-1, highland_a-clean-1 and highland_b-clean-1
 * :doc:`decoder_b-cut-1`, a scratch run of decoder_b with its cut two rows shorter
+* :doc:`release-1`, ``signoff run --release`` at each level on the databases of run clean-1

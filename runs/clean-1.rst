@@ -361,10 +361,133 @@ route started again in a session of its own, from the database as it
 stood before the route, ended its first pass at 5,943 violations and its
 fifth at 57. Commit 6078f05 takes that into the last ECO stage.
 
-What is next
-------------
+highland_b's last ECO stage at commit 6078f05
+---------------------------------------------
 
-Neither top is signed off by this run, so release 1.0 waits for the next
-``make signoff``. Both changes above are in the tops' last ECO stage, so
-both tops' last ECO stages run again; the partitions and the tops' earlier
-stages stand, since their recorded inputs are unchanged.
+====================  ==============================================
+Stage                 highland_b
+====================  ==============================================
+Last ECO, round 1     14 chains rebuilt; 110 drivers sized up; 409
+(45 min)              cells changed, 642 nets routed again (355
+                      globally: 12,552 um for 8,174 um, none over 100
+                      um round). The detailed route stopped on
+                      ``gen_lane[0].u_reorder.status_first[4]_reg/SE``
+                      (DRT-1231); the route in a session of its own
+                      ended its first pass at 5,943 violations and
+                      reached 0 (35 minutes). Setup -0.8 ps, hold
+                      +5.7 ps, no slew pin over the limit
+Last ECO, round 2     19 cells changed, 36 nets routed again; the
+                      detailed route stopped on
+                      ``gen_lane[3].u_llr_pipe.data[126]_reg/SE``
+                      (DRT-1231) and its own session's route reached
+                      0 violations from 633 after its first pass.
+                      Setup +8.2 ps, hold +5.7 ps, no slew pin over
+                      the limit
+Route clean-up        no violation, the database taken over
+====================  ==============================================
+
+Sign-off at commit 1a40349
+--------------------------
+
+``make -j4 THREADS=7 signoff`` from 10:04 UTC signed off every level
+(``signoff run --record``), then ran the project's scripts::
+
+    SIGNOFF PASS decoder_a: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS highland_a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS decoder_b: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS highland_b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ========================  ========================
+Check                           highland_a-clean-1        highland_b-clean-1
+==============================  ========================  ========================
+Setup at SS, TT, FF             +13.7, +116.5, +170.0 ps  +15.5, +123.8, +179.2 ps
+Hold at SS, TT, FF              +25.1, +11.1, +1.2 ps     +23.0, +12.4, +5.1 ps
+Worst slew at SS                271.9 ps                  270.5 ps
+Port registers against the      26.5 ps                   18.6 ps
+mean clock arrival
+IR drop, VDD / VSS              0.59% / 0.66%             0.51% / 0.41%
+DRC                             0 on 228 of 1,140         0 on 206 of 1,026
+                                windows                   windows
+LVS (metal traced to pins)      pass                      pass, 0 of 16,950 nets
+                                                          open
+Die area (goal)                 107,917 um2 (108,000)     100,427 um2 (100,880)
+Mutants, all / control          28 of 30 / 19 of 20       28 of 30 / 19 of 20
+Coverage, lines / branches      99.9% / 99.7%             99.9% / 99.7%
+==============================  ========================  ========================
+
+The partitions' figures equal pass 1's (table under Partitions).
+Each top's worst setup path at SS: ``dec_ready`` into
+``u_output.second_data[27]_reg`` in A; lane 3's ``read_slot[1]`` into lane
+0's ``slot_written[6]`` in B.
+
+The project's scripts in the same ``make signoff``:
+
+==================================  ============================================
+Script                              Result
+==================================  ============================================
+Utilization                         ``decoder_a`` 51.7%, pass; ``decoder_b``
+                                    56.0%, fails; ``highland_a`` 44.9%,
+                                    ``highland_b`` 47.4%, fail
+SLVT share                          0.3%, 0.3%, 3.5%, 4.1%: pass
+Clock tree, SS / FF                 partitions as in pass 1; ``highland_a``
+                                    48.1 / 44.5 ps, partitions -9.4 to +0.7
+                                    ps (SS) and +4.5 to +21.0 ps (FF) from
+                                    the top's, ring 9.3 / 7.1 ps;
+                                    ``highland_b`` 37.5 / 42.7 ps, partitions
+                                    -23.0 to -4.3 ps (SS) and -9.0 to +17.4
+                                    ps (FF), ring 27.7 / 19.2 ps: pass
+Flat timing                         A: func setup +12.0 ps, hold +14.3 ps
+                                    (SS), +3.3 ps (FF); shift setup +455.6
+                                    ps, hold +22.7 ps (SS), +6.7 ps (FF). B:
+                                    func setup +11.4 ps, hold +20.1 ps (SS),
+                                    +5.1 ps (FF); shift setup +456.1 ps, hold
+                                    +23.0 ps (SS), +5.1 ps (FF): pass
+Scan flush                          ``decoder_a`` 4 chains, 9,448 flops;
+                                    ``highland_a`` 20 chains, 40,806 flops:
+                                    pass
+Four-state                          8,018 checks: pass
+Pins of B against A                 pass (160 partition pins; the top's 67
+                                    west, 63 south, 83 east pins; the four
+                                    flags' layer and x)
+B against A, ``decoder``            29,589 of 29,589 points proven: pass
+B against A, ``highland``           **failed**: "matched state elements keep
+                                    their masters", on 37 registers
+Frame time                          **failed**: the bench did not build
+                                    (``Cannot find file containing module:
+                                    'SDFHx2_ASAP7_75t_L'``)
+Hand-off checks, A and B            pins of LEF, GDS and database agree (219
+                                    pins); model port timing within 0.50 ps
+                                    (A) and 0.44 ps (B) of flat timing, scan
+                                    ports within 6.90 and 7.20 ps; each SDC
+                                    reads alone: pass
+Refusal checks                      every broken input refused
+==================================  ============================================
+
+``make signoff`` ended with exit status 2: the three utilization misses
+and the two script faults. Both faults came from commit 4d2c4be's sizing
+of drivers in the last ECO stage, which sized up some scan flops
+(``SDFHx2``: 22 in highland_a, 17 in highland_b, not the same registers):
+the frame-time bench had a model for ``SDFHx1`` alone, and the netlist
+match required equal masters. Commit 9a86316 adds the flop's models in
+every drive strength and makes the match compare each register's function
+(its master without drive strength and threshold voltage), cutting at the
+masters of both revisions; a new refusal case turns one register from a
+rising-edge into a falling-edge scan flop. It changes no file that a
+sign-off run reads. At that commit ``make -k THREADS=7 revision-match
+revision-match-refuse frame-time`` in the same checkout gave:
+
+==================================  ============================================
+Script                              Result at 9a86316
+==================================  ============================================
+B against A, ``decoder``            29,589 of 29,589 points proven: pass
+B against A, ``highland``           10,458 of 10,458 points proven, 37
+                                    registers differ only in drive strength:
+                                    pass
+Refusal of the match                changed gate, renamed register and
+                                    changed register refused
+Frame time, A                       ``decode_cycles`` 1200,
+                                    ``frame_interval_cycles`` 300: pass
+Frame time, B                       ``decode_cycles`` 1200,
+                                    ``frame_interval_cycles`` 300: pass
+==================================  ============================================
+

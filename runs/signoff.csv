@@ -29,31 +29,31 @@ decoder_b,timed_endpoints,39206
 decoder_b,wire_length_um,431227
 highland_a,bench_decode_cycles,1200
 highland_a,bench_frame_interval_cycles,300
-highland_a,cell_area_um2,2456.53
+highland_a,cell_area_um2,2448.9
 highland_a,core_area_um2,106287
 highland_a,die_area_um2,107917
 highland_a,excepted_endpoints,616
 highland_a,exceptions,7
-highland_a,hold_slack_ns,0.001788
+highland_a,hold_slack_ns,0.001237
 highland_a,max_delays_ns,1
 highland_a,period_ns,1
-highland_a,power_mw,476.069
-highland_a,setup_slack_ns,0.014181
+highland_a,power_mw,476.067
+highland_a,setup_slack_ns,0.013744
 highland_a,synth_cells,11384
 highland_a,timed_endpoints,14392
-highland_a,wire_length_um,383156
+highland_a,wire_length_um,383005
 highland_b,bench_decode_cycles,1200
 highland_b,bench_frame_interval_cycles,300
-highland_b,cell_area_um2,2438.34
+highland_b,cell_area_um2,2422.96
 highland_b,core_area_um2,98825.5
 highland_b,die_area_um2,100427
 highland_b,excepted_endpoints,616
 highland_b,exceptions,7
-highland_b,hold_slack_ns,0.002978
+highland_b,hold_slack_ns,0.00513
 highland_b,max_delays_ns,1
 highland_b,period_ns,1
-highland_b,power_mw,476.222
-highland_b,setup_slack_ns,0.012024
+highland_b,power_mw,476.066
+highland_b,setup_slack_ns,0.015505
 highland_b,synth_cells,11384
 highland_b,timed_endpoints,14392
-highland_b,wire_length_um,393916
+highland_b,wire_length_um,392732
