@@ -17,13 +17,14 @@ decoder_a   SIGNOFF PASS, 29 passed; not applicable:        50 of 247           
             frozen, antenna, rebuilt, levels, faults
 decoder_b   SIGNOFF PASS, 29 passed; not applicable:        45 of 221             about 40 min
             frozen, antenna, rebuilt, levels, faults
-highland_a  SIGNOFF PASS, 30 passed; not applicable:        228 of 1,140          about 48 min
+highland_a  SIGNOFF PASS, 30 passed; not applicable:        228 of 1,140          about 45 min
             frozen, antenna, rebuilt, faults
 highland_b  SIGNOFF PASS, 30 passed; not applicable:        206 of 1,026          about 45 min
             frozen, antenna, rebuilt, faults
 ==========  ==============================================  ====================  ===========
 
-Each run's ``record`` check found all 16 compared figures within 2% of the
+Each run's ``record`` check found all its compared figures (16 in a
+partition, 17 in a top) within 2% of the
 rows of ``make signoff``'s runs (for example ``decoder_a`` setup +22.2 ps,
 hold +1.9 ps; ``decoder_b`` setup +9.7 ps, hold +3.7 ps). The partitions'
 runs went beside the tops' sign-off runs of ``make signoff``, the tops'
