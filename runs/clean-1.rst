@@ -491,3 +491,34 @@ Frame time, B                       ``decode_cycles`` 1200,
                                     ``frame_interval_cycles`` 300: pass
 ==================================  ============================================
 
+Outcome
+-------
+
+Every level reads SIGNOFF PASS, and every project script passes but the
+utilization check, which misses at both tops (44.9%, 47.4%) and at
+``decoder_b`` (56.0%). ``signoff run --release`` at each level then read
+SIGNOFF PASS (record release-1), and release 1.0 is declared at commit
+9a86316. The hand-off listings of this run are
+runs/highland_a-handoff-5.txt and runs/highland_b-handoff-4.txt.
+
+Weaknesses seen in this run:
+
+* The clean build took five passes, since each pass showed a fault that no
+  earlier run on older databases could: the order of sign-off and scripts
+  in ``make signoff``, a clobbered variable in the top's ECO stage, the
+  extracted-slew blind spot and the buffer removal of the last ECO stage,
+  the detailed route's restart in the same session, and the scripts' view
+  of resized registers. Make redid only the stages whose inputs' content
+  had changed, and the databases that passes redid came out byte for byte
+  equal where their inputs were unchanged; a single uninterrupted pass at
+  the release commit has not been run.
+* A stop on a pin without an access point now costs a second detailed
+  route from the start (35 minutes in highland_b's round 1); the pins
+  (``status_first[4]_reg/SE``, ``data[126]_reg/SE``) were not analysed.
+* ``report_nets`` in flow/eco_procs.tcl still drops the backslashes of
+  escaped net names (run highland_a-last-eco-3), and the last ECO stage's
+  detour report cannot find such nets by name (STA-0361 warnings); neither
+  changed a database in this run, since every detailed route ended at 0
+  violations.
+* The out-of-memory stop of pass 4 shows that two partition sign-off runs,
+  two top stages and a scratch run do not fit in 47 GB together.

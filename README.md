@@ -134,6 +134,28 @@ A third attempt would take the shorter cut through the committed flow at
 seven threads and close the ECO stage's setup there, and then build and
 sign off `highland_b` on the outline that it gives.
 
+Known weaknesses, none of which changes a released figure:
+
+* Revision B's scan chains are traced in its layout, not simulated.
+* DRC runs on the windows that `signoff` samples at each level (for
+  example 228 of 1,140 in `highland_a`), and LVS traces metal to the
+  cells' pins, since the kit has no LVS deck.
+* The SRAMs are the kit's placeholder macros with typical-only timing
+  views, so figures that touch them are estimates.
+* The mutant check still counts the tops' three survivors; each is
+  answered by a formal proof that rests on facts read from the RTL of the
+  units around it (formal/README.rst).
+* `report_nets` in flow/eco_procs.tcl drops the backslashes of escaped net
+  names, so the ECO stages cannot route such a net again by name when a
+  detailed route leaves a violation on it; no released database depends on
+  it (every detailed route of run clean-1 ended at 0 violations).
+* A detailed route that stops on a pin without an access point (DRT-1231)
+  is started again from the beginning in a session of its own, which cost
+  35 minutes in `highland_b`; the cause at those pins was not analysed.
+* The release build of run clean-1 took five passes of `make signoff` in
+  one build folder; one uninterrupted pass at the release commit has not
+  been run.
+
 ## RTL freeze
 
 The RTL is frozen at commit 5d87e90, whose last change registers the core
