@@ -43,8 +43,9 @@ The hand-off views of each revision come from `make handoff-a` and
 `make handoff-b` (GDS, LEF abstract, Liberty model for each corner, the
 top's and the partition's netlists and SPEF, an SDC for each mode, and the
 sign-off reports); their listings with sizes and hashes are
-runs/highland_a-handoff-5.txt and runs/highland_b-handoff-4.txt, and
-doc/integration.rst tells chip integration how to use them.
+runs/highland_a-handoff-5.txt and runs/highland_b-handoff-4.txt, and the
+integration notes (Highland-LDPC integration) tell chip integration how to
+use them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -195,6 +196,8 @@ difference in any transferred word.
 | `make place` | Synthesis, floorplan and placement of `decoder_a` and `highland_a` |
 | `make decoder_a-gds` | One level through clock tree, routing, fill, the ECO stage and GDS (any of the four levels; a top also runs the last ECO stage's two rounds and the route clean-up) |
 | `make handoff-a` | Hand-off views of revision A: GDS, LEF, Liberty per corner, netlists, SPEF and SDC |
+| `make handoff-b` | The same for revision B |
+| `make integration-tables RUN_A=... RUN_B=... PARTITION_RUN_A=... PARTITION_RUN_B=...` | The integration notes' tables from the built databases, reports and models (needs `make highland_a-ir highland_b-ir` first) |
 | `make signoff` | `signoff run` at every level, partition first, and the project's own scripts; hours |
 | `python3 model/run_checks.py` | The reference model's checks |
 | `bash tests/bench/run.sh` | The top-level testbench, every run |
