@@ -2,14 +2,18 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test test-model test-signoff test-place test-early
+.PHONY: test test-model test-flow test-signoff test-place test-early
 
-test: test-model test-signoff test-place test-early
+test: test-model test-flow test-signoff test-place test-early
 	@echo "test: every CI check passed"
 
 # Check the reference model, its schedule and the case files
 test-model:
 	python3 model/run_checks.py
+
+# Unit tests of the flow's own procedures
+test-flow:
+	tclsh tests/flow/report_parsers.tcl
 
 # Lock, design, bench, mutants and coverage of the top, which holds every module; lock, design and bench of the
 # partition

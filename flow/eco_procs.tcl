@@ -82,7 +82,8 @@ proc report_nets {report} {
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
+    # Split on spaces, not read as a Tcl list, which would drop the backslashes of escaped names
+    foreach source [split [string trim $sources]] {
       if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { dict set nets $name 1 }
     }
   }
@@ -288,6 +289,7 @@ proc supply_markers {report} {
   set supply 0
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set sources [split [string trim $sources]]
       set supply [expr {"net:VDD" in $sources || "net:VSS" in $sources}]
     } elseif {$supply && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
       lappend markers [list $x0 $y0 $x1 $y1]
