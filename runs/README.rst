@@ -58,6 +58,8 @@ decoder_b-clean-1     c53ec92  sign-off        +9.7      0        +3.7    0     
 highland_a-clean-1    1a40349  sign-off        +13.7     0        +1.2    0         0       2,449
 highland_b-clean-1    1a40349  sign-off        +15.5     0        +5.1    0         0       2,423
 decoder_b-cut-1       none     ECO stage       -32.9     -163.9   +0.0    0         -       9,092
+decoder_b-cut-2       none     sign-off        +20.8     0        +4.3    0         0       9,105
+decoder_a-cut-2       none     last ECO (flow) +16.5     0        +3.4    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -89,4 +91,6 @@ Records:
 * :doc:`clean-1`, the first ``make signoff`` from a clean checkout, which covers decoder_a-clean-1,
   decoder_b-clean-1, highland_a-clean-1 and highland_b-clean-1
 * :doc:`decoder_b-cut-1`, a scratch run of decoder_b with its cut two rows shorter
+* :doc:`decoder_b-cut-2`, the same cut at seven threads with the last ECO stage's two rounds at the partition,
+  which also covers decoder_a-cut-2
 * :doc:`release-1`, ``signoff run --release`` at each level on the databases of run clean-1

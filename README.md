@@ -108,7 +108,7 @@ Each miss below stands in `signoff/pending` with its figure.
 | Miss | Best figure | Cause |
 |---|---|---|
 | Utilization of both tops (own script) | 44.9% in A and 47.4% in B against 50% and 54% (run clean-1, 1a40349) | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Utilization of `decoder_b` (own script) | 56.0% (56.02%) against 55%, 1 point of tolerance (run clean-1, 1a40349) | The cut of 13.23 um was sized at synthesis, before the ECO stage's 849 hold buffers. |
+| Utilization of `decoder_b` (own script) | 56.0% (56.02%) against 55%, 1 point of tolerance (run clean-1, 1a40349); 54.9% in scratch run decoder_b-cut-2, not yet in the flow | The cut of 13.23 um was sized at synthesis, before the ECO stage's 849 hold buffers. |
 
 Three different attempts missed the tops' utilization:
 
@@ -124,16 +124,24 @@ at 60%, both refused above, A would reach only about 48.3% and B about
 the measured limits closes this miss. A larger top or smaller partitions
 would give the channels and strip their room back.
 
-Two attempts have missed `decoder_b`'s utilization:
+Three attempts on `decoder_b`'s utilization; the third closes it outside the flow:
 
 | Attempt | Run, commit | Result |
 |---|---|---|
 | Fewer hold buffers through the clock ECO, which delays a register on a mixed clock net at its own pin | clean-1, c53ec92 | Taken into the flow: hold buffers 1,052 to 849, utilization 56.08% to 56.02%, still 0.02 point over the tolerance |
 | A cut two rows shorter (12.69 um for 13.23 um), the most that keeps `highland_b` inside its die-area goal | decoder_b-cut-1 (scratch, on 085f068, four threads) | Utilization 54.9%, but the ECO stage ended at setup -32.9 ps (+13.1 ps at the final stage), so the cut was not taken in |
+| The same cut at seven threads, then the last ECO stage's two rounds of repair on the extracted layout, which the flow runs only at the tops | decoder_b-cut-2 (scratch, on 4e6b496) | Utilization 54.9%; `signoff run` passed every item but the record (setup +20.8 ps, hold +4.3 ps, die 20,776 um2); not yet in the flow |
 
-A third attempt would take the shorter cut through the committed flow at
-seven threads and close the ECO stage's setup there, and then build and
-sign off `highland_b` on the outline that it gives.
+At seven threads the cut's placement, routes and ECO stage came out byte
+for byte as at four, so the ECO stage's miss is no chance of the draw: it
+repairs on global-route estimates, which read the worst path 48.9 ps
+better than extraction (run decoder_b-cut-2). Taking the last ECO stage
+into the partitions' flow changes `decoder_a`'s database too (scratch:
+setup +16.5 ps, hold +3.4 ps, utilization 51.8%), so both tops must be
+built and signed off again on the new views, revision B's on its new
+outline (about 100,733 um2 against the goal of 100,880 um2); until that
+rebuild ends with SIGNOFF PASS at every level, run clean-1's databases are
+the signed-off ones and this miss stays listed.
 
 Known weaknesses, none of which changes a released figure:
 
@@ -153,10 +161,12 @@ Known weaknesses, none of which changes a released figure:
   splits on spaces, and CI's test-flow checks it.
 * The partition ECO stage's repair after the clock ECO runs before any new
   parasitics estimate (OpenROAD prints EST-0027), so the inserted clock
-  buffers' nets are timed without wires there, and no setup repair follows
-  the reroute of every signal net; the stage's final setup is what the
-  extracted layout gives (+13.1 ps at the final stage fell to -32.9 ps in
-  run decoder_b-cut-1, found by reading that run's log).
+  buffers' nets are timed without wires there, and its later repairs judge
+  global-route estimates, which read decoder_b-cut-2's worst path 48.9 ps
+  better than extraction (a setup repair added there found nothing); the
+  partitions' final setup is what the extracted layout gives, with no
+  repair on it (+13.1 ps at the final stage fell to -32.9 ps in runs
+  decoder_b-cut-1 and decoder_b-cut-2).
 * A detailed route that stops on a pin without an access point (DRT-1231)
   is started again from the beginning in a session of its own, which cost
   35 minutes in `highland_b`; the cause at those pins was not analysed.
