@@ -58,8 +58,8 @@ decoder_b-clean-1     c53ec92  sign-off        +9.7      0        +3.7    0     
 highland_a-clean-1    1a40349  sign-off        +13.7     0        +1.2    0         0       2,449
 highland_b-clean-1    1a40349  sign-off        +15.5     0        +5.1    0         0       2,423
 decoder_b-cut-1       none     ECO stage       -32.9     -163.9   +0.0    0         -       9,092
-decoder_b-cut-2       none     sign-off        +20.8     0        +4.3    0         0       9,105
-decoder_a-cut-2       none     last ECO (flow) +16.5     0        +3.4    0         -       -
+decoder_b-cut-2       6616be3  sign-off        +20.8     0        +4.3    0         0       9,105
+decoder_a-cut-2       6616be3  sign-off        +16.5     0        +0.8    0         0       9,270
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:

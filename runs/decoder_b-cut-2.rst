@@ -87,6 +87,48 @@ flow: running the last ECO stage at the partitions changes ``decoder_a``'s
 database too, and with it both tops, which must be built and signed off
 again on the partitions' new views, and revision B's top on its new outline
 (100,733 um2 by arithmetic on run clean-1's outline, against the goal of
-100,880 um2). That rebuild takes about five hours at seven threads and was
-started at the end of this run; the released databases of run clean-1 stay
-the signed-off ones until it ends with SIGNOFF PASS at all four levels.
+100,880 um2). That rebuild takes about five hours at seven threads; the released
+databases of run clean-1 stay the signed-off ones until it ends with
+SIGNOFF PASS at all four levels.
+
+The rebuild on that flow
+------------------------
+
+The flow change stands on branch ``partition-last-eco`` (commit 6616be3,
+not on main): every level takes the last ECO stage's two rounds and the
+route clean-up, each ECO stage that writes a database writes the clock
+latency file again, and the cut relief above. ``make -j2 THREADS=7`` of
+all four levels started from run clean-1's build folder at 15:53 UTC:
+
+=========================  ========================================================
+Level, stage               Outcome
+=========================  ========================================================
+decoder_b, to 7_eco        The ECO stage's and round 1's databases are byte for
+                           byte those of the scratch steps above; round 2 setup
+                           +20.8 ps, hold +4.2 ps; the route clean-up took it over
+                           (no violation). ``signoff run`` (own --out, no record):
+                           28 passed, failed: record (the new wire length against
+                           run clean-1's recorded one), setup +20.8 ps, hold
+                           +4.3 ps, die 20,776 um2
+decoder_a, to 7_eco        Round 1 setup +13.1 ps, hold +3.4 ps; round 2 +16.5 ps,
+                           +3.4 ps; ``signoff run`` (own --out, no record):
+                           **SIGNOFF PASS**, 29 passed, setup +16.5 ps, hold
+                           +0.8 ps, cell area 9,270 um2
+highland_a, to 6_final     2_floorplan, 3_place, 4_cts, 5_2_route and 6_final are
+                           byte for byte those of run clean-1, although the
+                           partition's views and mean clock arrival (339.4 ps for
+                           339.2 ps at SS) changed; the ECO stage was running
+                           when the session ended
+highland_b, to 6_final     The die is 566.14 x 177.93 um (100,733 um2), 217 pins
+                           copied from revision A, 4 moved down with the north
+                           edge; flow setup at the final stage -64.2 ps, hold
+                           -7.2 ps (run clean-1: -95.5 ps, -14.1 ps); the ECO
+                           stage was running when the session ended
+=========================  ========================================================
+
+Open on this rebuild: both tops' ECO and last ECO stages and their
+sign-off, the project's scripts on the new databases (flat timing of both
+revisions, clock trees, utilization, hand-off checks, frame time,
+revision match), and ``decoder_a``'s hold of +0.8 ps at sign-off, which
+the flat timing of revision A must still show holding once the partition
+sits in the top.

@@ -141,7 +141,12 @@ setup +16.5 ps, hold +3.4 ps, utilization 51.8%), so both tops must be
 built and signed off again on the new views, revision B's on its new
 outline (about 100,733 um2 against the goal of 100,880 um2); until that
 rebuild ends with SIGNOFF PASS at every level, run clean-1's databases are
-the signed-off ones and this miss stays listed.
+the signed-off ones and this miss stays listed. The flow change stands on
+branch `partition-last-eco` (commit 6616be3, not on main). Its rebuild has
+brought both partitions through: `decoder_a` at SIGNOFF PASS (setup
++16.5 ps, hold +0.8 ps) and `decoder_b` with every item but the record
+passing (+20.8 ps, +4.3 ps, 54.9%), both with their own `--out` and no
+record; the tops had reached their ECO stage (runs/decoder_b-cut-2.rst).
 
 Known weaknesses, none of which changes a released figure:
 
