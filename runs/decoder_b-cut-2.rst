@@ -117,8 +117,10 @@ decoder_a, to 7_eco        Round 1 setup +13.1 ps, hold +3.4 ps; round 2 +16.5 p
 highland_a, to 6_final     2_floorplan, 3_place, 4_cts, 5_2_route and 6_final are
                            byte for byte those of run clean-1, although the
                            partition's views and mean clock arrival (339.4 ps for
-                           339.2 ps at SS) changed; the ECO stage was running
-                           when the session ended
+                           339.2 ps at SS) changed; flow setup -21.7 ps, hold
+                           +5.3 ps after the ECO stage (run clean-1: -22.2 ps),
+                           +14.7 ps and +3.5 ps after round 1 of the last ECO
+                           stage; round 2 was running when the session ended
 highland_b, to 6_final     The die is 566.14 x 177.93 um (100,733 um2), 217 pins
                            copied from revision A, 4 moved down with the north
                            edge; flow setup at the final stage -64.2 ps, hold
