@@ -277,8 +277,8 @@ South strip                    7.02 um
 Core                           563.98 x 188.46 um
 Die, revision A                566.14 x 190.62 um (2.97:1),
                                107,918 um2 (goal 108,000)
-Die, revision B                566.14 x 177.39 um,
-                               100,428 um2 (goal 100,880)
+Die, revision B                566.14 x 177.93 um,
+                               100,733 um2 (goal 100,880)
 West and east columns          42.55 and 17.01 um
 Outer channels                 3.24 um
 Middle channel                 5.45 um
@@ -537,12 +537,16 @@ strip does not shrink with the die.
 The partition cut ``d`` is the part of the partition core height that brings
 its content from 51% to 55%: ``d = 179.28 x (1 - 0.51 / 0.55)``, 13.04 um,
 rounded up to 13.23 um (49 rows), 7.3% of the partition's height. The
-partition core becomes 120.96 x 166.05 um at 55.1%.
+top's width and columns are sized on that planned cut. The partition itself
+is cut two rows less, 12.69 um (47 rows), since the ECO stage's hold
+buffers took the partition sized on the full cut to 56.0% (run clean-1);
+its core becomes 120.96 x 166.59 um. Two rows are what the top's die-area
+goal leaves: revision B's die then has 100,733 of its 100,880 um2.
 
-The die cut is the partition cut plus the band, so that the band disappears
-in revision B and the top reaches 54%. With the band at zero in the current
-figures, the die cut equals the partition cut (13.23 um), and the top comes
-to 46.5% at sizing. The cut leaves the strip and the columns' macros in place, and the
+The die cut is the partition's own cut plus the band, so that the band
+disappears in revision B and the top reaches 54%. With the band at zero in
+the current figures, the die cut equals the partition cut (12.69 um), and
+the top comes to 46.5% at sizing. The cut leaves the strip and the columns' macros in place, and the
 bump array is centred on revision B's die again. West, south and east pins
 stay below revision B's north edge, so they keep their coordinates; the
 floorplan script copies them shape by shape from revision A's floorplan
@@ -572,13 +576,15 @@ in maze rounds on one thread (over 50 minutes without an end, run
 partition into the rows beside it before legalizing, as the placement and
 ECO stages do.
 
-A level with hardened blocks then runs the last ECO stage in two rounds on
+Every level then runs the last ECO stage in two rounds on
 the ECO stage's extracted layout, each of which writes its database
 (``7_1_eco``, then ``7_2_eco``), and a route clean-up that writes
 ``7_eco``. The ECO stage repairs on global routes and
 routes every signal net again, and its detailed routes read up to 12 ps
 slower than the repair saw, with some 25 pins over the slew limit (run
-``highland_a-route-7``). Each round repairs slew (15% margin), setup (15 ps)
+``highland_a-route-7``). In ``decoder_b`` on its final cut they read the
+worst path 48.9 ps slower, which left it at -32.9 ps (run
+``decoder_b-cut-2``). Each round repairs slew (15% margin), setup (15 ps)
 and hold (3 ps) on the extracted wires, with every net estimated from the
 placement first, so that a net that repair changes is timed on its
 placement estimate and not on a wire load model; it legalizes the changed

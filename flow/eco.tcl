@@ -242,9 +242,4 @@ report_timing_summary eco
 report_design_area
 report_vt_share
 
-# Record the registers' mean clock arrival at each corner, which the parent's tree balances against
-set latency_file [open $build_dir/clock_latency.txt w]
-foreach corner {slow fast} {
-  puts $latency_file "$corner [mean_clock_arrival clk $corner]"
-}
-close $latency_file
+write_clock_latency

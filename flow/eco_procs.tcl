@@ -122,6 +122,16 @@ proc extract_routed {name} {
   read_spef $build_dir/$name.spef
 }
 
+# Record the registers' mean clock arrival at each corner, which the parent's tree balances against
+proc write_clock_latency {} {
+  global build_dir
+  set latency_file [open $build_dir/clock_latency.txt w]
+  foreach corner {slow fast} {
+    puts $latency_file "$corner [mean_clock_arrival clk $corner]"
+  }
+  close $latency_file
+}
+
 # Detailed route, and again while the router stops on a pin without an access point (DRT-1231): an ECO's
 # detailed route on a routed top stopped so on the scan input of a register beside a new cell, on a net that the ECO
 # had not touched (run highland_b-last-eco-1). That net's wires and those of the pin's cell are taken up and routed

@@ -1,4 +1,4 @@
-# Last ECO stage of a level with hardened blocks: repairs on the ECO stage's extracted layout that route only the
+# Last ECO stage: repairs on the ECO stage's extracted layout that route only the
 # nets they touch, and the nets that the ECO stage's detailed route left with violations. The ECO stage repairs on
 # global routes and routes every signal net again; its detailed routes then read up to 12 ps slower and left some
 # 25 pins over the slew limit (run highland_a-route-7), which only a repair on the extracted wires sees.
@@ -200,6 +200,7 @@ proc route_round {round output pin_names} {
   write_routed $output
   extract_routed $output
   report_timing_summary last_eco_$round
+  write_clock_latency
   slew_violators "after round $round"
   report_design_area
   report_vt_share

@@ -1,4 +1,4 @@
-# Route clean-up stage of a level with hardened blocks: the last ECO stage's second round leaves its database as
+# Route clean-up stage: the last ECO stage's second round leaves its database as
 # 7_2_eco; where its detailed route left a few violations, their nets are routed again here, in a session of its
 # own, with an obstruction on each violation's layer so that the router takes another way. The router reads
 # obstructions only when a session first routes: an obstruction made after the round's own detailed route did not
@@ -156,6 +156,7 @@ report_route_faults $build_dir/${output}_drc.rpt
 write_routed $output
 extract_routed $output
 report_timing_summary route_clean
+write_clock_latency
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 1
 set text [sta::redirect_string_end]

@@ -10,6 +10,7 @@ set core_height [snap_up [expr {$core_area / $core_width}] [expr {4 * $row_heigh
 set revision [string index $level end]
 if {$revision eq "b"} {
   set cut [snap_up [expr {$core_height * (1 - $utilization / $utilization_b)}] $row_height]
+  set cut [expr {$cut - $cut_relief_rows * $row_height}]
   set core_height [expr {$core_height - $cut}]
   puts [format "Floorplan: revision B cuts %.2f um from the north" $cut]
 }

@@ -31,8 +31,9 @@ set macro_halo 1.0
 set hold_room 3.0
 set hold_room_density 30
 
-# Revision B cut
+# Revision B cut, less two rows for the ECO stage's hold buffers; the top's die-area goal leaves no more
 set utilization_b 0.55
+set cut_relief_rows 2
 
 # Power grid
 set supply_pin_layer M5

@@ -40,6 +40,10 @@ set content [expr {$cell_area * (1 + $growth) + $sram_area}]
 set partition_core_height [expr {$partition_height - 2 * $partition_core_margin}]
 set partition_cut [snap_up [expr {$partition_core_height * (1 - $partition_utilization / $partition_utilization_b)}] $row_height]
 
+# Follow the partition's own cut, two rows short of the planned one, in revision B's die and area; the columns and
+# the core width stay sized on the planned cut, so that revision A's outline does not move
+set partition_cut_b [expr {$partition_cut - $partition_cut_relief_rows * $row_height}]
+
 # Size the columns: two slot columns facing the interior, one reorder column facing the partitions; the input and
 # output logic sits above the macros and in the strips beside their pins
 set slot_master [[ord::get_db] findMaster fakeram_256x64]
@@ -115,12 +119,12 @@ set core_width [expr {$west_width + $east_width + $partition_count * $partition_
 # Add the band above the partitions that brings revision A to its target
 set band [snap_up [expr {max(0.0, ($content / $utilization + $partitions_area) / $core_width - $base_height)}] $row_height]
 set core_height [expr {$base_height + $band}]
-set die_cut [expr {$partition_cut + $band}]
+set die_cut [expr {$partition_cut_b + $band}]
 set height_b [expr {$core_height - $die_cut}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set top_area [expr {$core_width * $core_height - $partitions_area}]
-set top_area_b [expr {$core_width * ($core_height - $die_cut) - $partition_count * $partition_width * ($partition_height - $partition_cut)}]
+set top_area_b [expr {$core_width * ($core_height - $die_cut) - $partition_count * $partition_width * ($partition_height - $partition_cut_b)}]
 puts [format "Floorplan: cells %.0f um2 (+%.0f%% growth), SRAMs %.0f um2, partitions %d of %.2f x %.2f um" \
   $cell_area [expr {100 * $growth}] $sram_area $partition_count $partition_width $partition_height]
 puts [format "Floorplan: column logic room %.2f um west and %.2f um east" [dict get $column_room west] \
@@ -128,12 +132,12 @@ puts [format "Floorplan: column logic room %.2f um west and %.2f um east" [dict 
 puts [format "Floorplan: core %.2f x %.2f um, columns %.2f and %.2f um, strip %.2f um, channels %.2f um, middle channel %.2f um, band %.2f um" \
   $core_width $core_height $west_width $east_width $strip_height $channel $middle_channel [expr {abs($band)}]]
 puts [format "Floorplan: revision A top %.1f%%, revision B cuts %.2f um (partitions) and %.2f um (die), top %.1f%%" \
-  [expr {100 * $content / $top_area}] $partition_cut $die_cut [expr {100 * $content / $top_area_b}]]
+  [expr {100 * $content / $top_area}] $partition_cut_b $die_cut [expr {100 * $content / $top_area_b}]]
 
 # Check revision B's inputs: the partition's abstract must be cut by exactly the partition cut, and revision A's
 # database must hold the outline derived above, or its pins and macros would be copied from a stale floorplan
 if {$revision eq "b"} {
-  if {[dbu $partition_height_b] != [dbu [expr {$partition_height - $partition_cut}]]} {
+  if {[dbu $partition_height_b] != [dbu [expr {$partition_height - $partition_cut_b}]]} {
     error "partition abstract is $partition_height_b um high, not revision A's $partition_height um less the cut"
   }
   set die_a [$block_a getDieArea]

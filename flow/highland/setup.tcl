@@ -79,6 +79,7 @@ set pin_layer_vertical M5
 set utilization_b 0.54
 set partition_utilization 0.51
 set partition_utilization_b 0.55
+set partition_cut_relief_rows 2
 
 # Power grid
 set rail_pitch 0.54
