@@ -222,6 +222,30 @@ frame joins in slide 19, whose load is its position 0.
 Under sustained load a decoder starts a frame every 1,200 cycles with no
 idle cycle, and the four decoders together take one frame every 300 cycles.
 
+A frame that joins holds the current frame's last word until its own
+position 5 is held, since slides 20 to 23 load its positions 1 to 4 and
+slide 0, at whose cycle 12 the current frame's last word is sent, loads its
+position 5. The top therefore sends a frame to its decoder only once the
+frame's first 60 words (positions 0 to 5) are in its slot or the frame has
+ended, so a frame's input that stops after its start word never holds back
+an earlier frame.
+
+This bounds the time from the transfer of a frame's last word to its last
+word out, with ``dec_ready`` high. At that transfer the frame four before it
+in the same decoder has been read whole from its slot, since that slot has
+taken a later frame, so the decoder is at its slide 16 or later. The worst
+case is that the frame in between missed its join: the decoder then has at
+most 6 slides to end the earlier frame (slides 19 to 23 and slide 0), 24
+for the frame in between from its warm-up, and 24 for this frame, which
+joins in slide 19 because it is whole by then, and 12 cycles to its last
+word. That is 2,712 cycles. The output pipeline and the words of the
+three frames before it, which leave first and can end in the same cycles,
+add at most 3 x 44 words and a few stages, so the interface gives 2,900.
+The count assumes that no decoder waits for output credits in these
+slides. A decoder waits so only while its buffer holds a whole frame that
+cannot leave and 19 words of the next, that is while an earlier frame of
+another decoder ends at least ten slides after its own.
+
 Frame status
 ~~~~~~~~~~~~
 
@@ -341,7 +365,12 @@ All ports are registered inside the partition. The streams use credits:
 the sender starts with the receiver's buffer depth (20 LLR words; 64 decoded
 words), decrements it for each word sent, and increments it for each credit
 pulse. Every frame on ``llr_*`` has exactly 224 words; the top pads a short
-frame.
+frame. Once a frame's first word is sent, the decoder can take the frame in
+beside its current frame, and it then sends the current frame's last word
+only after it holds the new frame's position 5. A sender must therefore
+start a frame on ``llr_*`` only when it can send the frame's first 60 words
+without waiting for its own input; the top keeps this rule (see Frames and
+idle).
 
 Load unit
 ~~~~~~~~~
@@ -375,8 +404,9 @@ accepts a word when ``llr_valid`` and ``llr_ready`` are both high.
 
 * Between frames, a word with ``llr_start`` high opens frame n in slot
   ``n mod 6``, to be decoded by decoder ``n mod 4``, once that slot is free
-  and the decoder is enabled. The saturation level in force is stored with
-  the slot. Until then ``llr_ready`` is low.
+  and the decoder is enabled. The saturation level in force when the word
+  is taken is kept with it and stored with the slot. Until then
+  ``llr_ready`` is low.
 * Between frames, a word with ``llr_start`` low is accepted and dropped.
 * Within a frame, words are stored in order. The frame ends after its
   224th word.
@@ -392,7 +422,9 @@ Frame store and slot readers
 Six fakeram_256x64 single-port slots hold one frame each, word k at address
 k. Decoder d reads its frames (n = d, d+4, d+8, ...) from slot ``n mod 6`` in
 word order, as far as the words written and its credits allow, and a slot
-is free again when its 224th word has been read. A slot read and a write
+is free again when its 224th word has been read. A frame's reading starts
+only once 60 of its words are written or it has ended (see Frames and
+idle). A slot read and a write
 from the input to the same slot in one cycle cannot both happen: the read
 goes first and the input waits.
 
@@ -408,18 +440,19 @@ buffer in front of the ``dec_*`` port.
 Register ring and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring node, on ``ring_clk``, forwards every byte one cycle later and
-answers the packets addressed to it (see :doc:`interface`). The control
-register's enable and saturation level reach the core domain through a
-four-phase request/acknowledge handshake that repeats without pause, so the
-core copy follows a ring write within about 15 ring cycles. Counters of
-frames decoded and failed (per decoder) and of short frames are kept on
-``clk``. A ring write to the snapshot register starts a second handshake,
+The ring node, on ``ring_clk``, forwards every byte that it takes one cycle
+later and answers the packets addressed to it (see :doc:`interface`). The
+control register's enable and saturation level reach the core domain
+through a four-phase request/acknowledge handshake that repeats without
+pause, so the core copy follows a ring write (the interface gives when a
+write is in force). Counters of frames decoded and failed (per decoder) and
+of short frames are kept on ``clk``. A ring write to the snapshot register starts a second handshake,
 which copies all counters at once into holding registers on ``clk``; the
 ring side then copies those into its own read registers.
 
-``pma_flag[d]`` is a register that is high while the most recent frame of
-decoder d failed.
+``pma_flag[d]`` is a register that takes the failed bit of each frame of
+decoder d with ``stat_done``, when the frame's last word leaves the decoder,
+and clears in a core reset.
 
 Resets
 ~~~~~~
@@ -443,14 +476,18 @@ Reset             Minimum length                  Why
 A core reset alone clears the decoders, the frame store, the reorder
 buffers, the counters and the frame number, and returns the core copy of
 the control register to its reset value until the next handshake brings the
-ring's value, within about 15 ring cycles of the reset's end. The ring goes on
+ring's value (the interface's Resets table gives when). The ring goes on
 forwarding bytes. A ring reset alone returns the control register to its
 reset value (the core follows through the handshake), clears the ring's
 copies of the counters and any pending snapshot, and leaves the core
 counters as they are. While a domain is in reset, its ports accept nothing:
 ``llr_ready`` and ``dec_valid`` are low in a core reset (their flops take
 the synchronized reset one cycle before the rest of the core), and
-``ring_in`` is ignored and ``ring_out_valid`` is low in a ring reset.
+``ring_in`` is ignored and ``ring_out_valid`` is low in a ring reset. After
+a ring reset the node keeps ignoring ``ring_in`` until it samples
+``ring_in_valid`` low, which the reset's last cycle can do, so a packet
+stream that runs on through the reset is never numbered from a byte other
+than byte 0.
 
 Clocks and modes
 ----------------

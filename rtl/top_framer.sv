@@ -37,6 +37,7 @@ module top_framer (
     logic [2:0]  slot;
     logic [7:0]  address;
     logic [3:0]  tag;
+    logic [2:0]  saturation;
     logic        start;
     logic        close_previous;
     logic        last;
@@ -92,6 +93,7 @@ module top_framer (
     push_entry.slot = frame_slot;
     push_entry.address = count;
     push_entry.tag = frame_tag;
+    push_entry.saturation = saturation;
     push_entry.start = llr_start;
     push_entry.close_previous = in_frame & llr_start;
     push_entry.last = count == LAST_WORD;
@@ -191,7 +193,7 @@ module top_framer (
   assign write_last = write_go & head.last;
   assign open_valid = open_go;
   assign open_owner = head.tag[1:0];
-  assign open_saturation = saturation;
+  assign open_saturation = head.saturation;
   assign close_valid = close_go;
   assign close_slot = slot_before(head.slot);
 

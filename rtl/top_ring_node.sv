@@ -21,6 +21,8 @@ module top_ring_node (
   localparam logic [1:0]  OP_READ = 2'b10;
   localparam logic [1:0]  OP_RESPONSE = 2'b11;
 
+  logic        in_step;
+  logic        take;
   logic [1:0]  position;
   logic        for_lane;
   logic        lane_read;
@@ -33,11 +35,23 @@ module top_ring_node (
   logic        request;
   logic        write_byte;
 
+  // Take no byte after a reset until a gap, since a stream that runs on through the reset gives no packet boundary.
+  // A gap in the reset's last cycle counts.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      in_step <= ~ring_in_valid;
+    end else if (!ring_in_valid) begin
+      in_step <= 1'b1;
+    end
+  end
+
+  assign take = ring_in_valid & in_step;
+
   // Number the bytes of a packet. A gap starts a new packet.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       position <= 2'd0;
-    end else if (ring_in_valid) begin
+    end else if (take) begin
       position <= position + 2'd1;
     end else begin
       position <= 2'd0;
@@ -52,7 +66,7 @@ module top_ring_node (
       for_lane <= 1'b0;
       lane_read <= 1'b0;
       lane_write <= 1'b0;
-    end else if (ring_in_valid && position == 2'd0) begin
+    end else if (take && position == 2'd0) begin
       for_lane <= request & (ring_in[5:0] == 6'd0);
       lane_read <= ring_in[7:6] == OP_READ;
       lane_write <= ring_in[7:6] == OP_WRITE;
@@ -79,7 +93,7 @@ module top_ring_node (
       target_control <= 1'b0;
       target_snapshot <= 1'b0;
       response <= 16'd0;
-    end else if (ring_in_valid && position == 2'd1) begin
+    end else if (take && position == 2'd1) begin
       target_control <= ring_in == 8'h01;
       target_snapshot <= ring_in == 8'h02;
       response <= register_value;
@@ -120,12 +134,12 @@ module top_ring_node (
       ring_out_valid <= 1'b0;
     end else begin
       ring_out <= forward;
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= take;
     end
   end
 
   // Apply a write on byte 3, so that a packet cut short writes nothing.
-  assign write_byte = ring_in_valid & (position == 2'd3) & for_lane & lane_write;
+  assign write_byte = take & (position == 2'd3) & for_lane & lane_write;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin

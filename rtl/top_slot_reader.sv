@@ -27,6 +27,7 @@ module top_slot_reader #(
   localparam logic [1:0] OWNER = 2'(DECODER);
   localparam logic [2:0] FIRST_SLOT = 3'(DECODER);
   localparam logic [7:0] LAST_WORD = 8'd223;
+  localparam logic [7:0] OPEN_WORDS = 8'd60;
   localparam logic [4:0] CREDITS = 5'd20;
 
   logic [2:0] slot;
@@ -43,6 +44,7 @@ module top_slot_reader #(
   logic [2:0] saturation_copy;
 
   logic       next_below;
+  logic       next_open;
   logic       below;
   logic       fill;
   logic       go;
@@ -79,12 +81,16 @@ module top_slot_reader #(
   // Both flags come from one copy, so that a full frame's last word is never taken as past its end.
   assign next_below = go ? (address + 8'd1 < written_copy) : (address < written_copy);
 
+  // Start a frame only once its positions 0 to 5 are written or it has ended. A decoder that takes the frame in
+  // beside its current one retires the current frame's last position only after loading position 5 of this one.
+  assign next_open = go | (address != 8'd0) | closed_copy | (written_copy >= OPEN_WORDS);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       below <= 1'b0;
       fill <= 1'b0;
     end else begin
-      below <= mine_copy & next_below;
+      below <= mine_copy & next_below & next_open;
       fill <= mine_copy & closed_copy & ~next_below;
     end
   end

@@ -210,13 +210,31 @@ The bench, coverage (lines 99.9%, branches 99.4%) and mutants (28 of 30 and
 random comparison of the old and new modules over 400,000 cycles found no
 difference in any transferred word.
 
+Three later changes to the top's RTL mend behaviour at the ports, each with
+a testbench check that fails on the RTL before it (tests/bench/README.rst):
+
+* Frame start at the slot readers (`rtl/top_slot_reader.sv`). A reader
+  sends a frame to its decoder only once 60 of its words (positions 0 to 5)
+  are in the slot or the frame has ended, so that a frame's paused input no
+  longer holds back the frames before it. A frame into an idle block
+  leaves about 50 cycles later than before, and the interface's Throughput
+  section bounds the cycles from a frame's last word taken to its last word
+  out.
+* Byte numbering after a ring reset (`rtl/top_ring_node.sv`). The node
+  takes no byte after a ring reset until `ring_in_valid` has been low, so
+  that a packet stream that runs on through the reset is taken up again at
+  a packet boundary.
+* Saturation level of a frame (`rtl/top_framer.sv`). The level is sampled
+  when the start word is taken, also for a start word that ends a frame
+  short and opens its slot later.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model checks, a unit test of the ECO stages' violation-report readers (tclsh), lock, design, bench, mutants and coverage through `signoff`, the flow of `decoder_a` through global placement, `signoff run --early` on every level, and the floorplan check |
 | `make place` | Synthesis, floorplan and placement of `decoder_a` and `highland_a` |
-| `make decoder_a-gds` | One level through clock tree, routing, fill, the ECO stage and GDS (any of the four levels; a top also runs the last ECO stage's two rounds and the route clean-up) |
+| `make decoder_a-gds` | One level through clock tree, routing, fill, the ECO stage, the last ECO stage's two rounds, the route clean-up and GDS (any of the four levels) |
 | `make handoff-a` | Hand-off views of revision A: GDS, LEF, Liberty per corner, netlists, SPEF and SDC |
 | `make handoff-b` | The same for revision B |
 | `make integration-tables RUN_A=... RUN_B=... PARTITION_RUN_A=... PARTITION_RUN_B=...` | The integration notes' tables from the built databases, reports and models (needs `make highland_a-ir highland_b-ir` first) |
