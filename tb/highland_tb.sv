@@ -15,6 +15,7 @@ module highland_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam real CONFIG_DELAY_NS = 200.0;
   localparam int IDLE_FRAME_CYCLES = 1650;
+  localparam int LAST_WORD_OUT_CYCLES = 2900;
   localparam logic [15:0] CONTROL_RESET = 16'h0071;
   localparam logic [15:0] ID_VALUE = 16'h4C44;
 
@@ -351,6 +352,7 @@ module highland_tb;
     logic [7:0]  levels;
     int          likely_level;
     realtime     opened;
+    longint      closed_cycle;
   } frame_t;
 
   longint  core_cycle = 0;
@@ -376,6 +378,10 @@ module highland_tb;
   int      ready_stall_longest = 0;
   int      ready_high_cycles = 0;
   int      ready_first_high = -1;
+  longint  output_stop_cycle = 0;
+  int      out_delay_frames = 0;
+  longint  out_delay_longest = 0;
+  int      out_delay_frame = -1;
 
   logic [63:0] out_words [OUTPUT_WORDS];
   int          out_count = 0;
@@ -399,7 +405,7 @@ module highland_tb;
   int      distinct_frames = 0;
   int      checked_frames = 0;
 
-  // cycle in which the last word of position 4 was taken, by frame number
+  // cycle in which the first word of position 4 was taken, by frame number
   longint  position_four_cycle [int];
 
   function automatic logic [63:0] block_word(frame_t frame, int level, int k);
@@ -492,6 +498,7 @@ module highland_tb;
 
   function automatic void close_frame();
     frame_is_open = 1'b0;
+    open_frame.closed_cycle = core_cycle;
     if (open_frame.length < FRAME_WORDS) begin
       short_count++;
       if (open_frame.source >= 0 && open_frame.source < SHORT_CASES && open_frame.length == short_length(open_frame.source)) begin
@@ -528,7 +535,7 @@ module highland_tb;
         open_frame.predictable = 1'b0;
       end
       open_frame.length++;
-      if (open_frame.length == 50) begin
+      if (open_frame.length == 41) begin
         position_four_cycle[open_frame.number] = core_cycle;
       end
       if (open_frame.length == FRAME_WORDS) begin
@@ -581,6 +588,11 @@ module highland_tb;
       end
     end
 
+    // time the last word out for frames whose output was ready all along
+    if (output_stop_cycle < frame.closed_cycle) begin
+      check_out_delay(frame);
+    end
+
     frames_out++;
     in_flight[d]--;
     settled_since[d] = core_cycle;
@@ -591,6 +603,19 @@ module highland_tb;
       fail_count[d]++;
     end
     last_word_cycle[frame.number] = core_cycle;
+  endfunction
+
+  function automatic void check_out_delay(frame_t frame);
+    longint delay = core_cycle - frame.closed_cycle;
+    out_delay_frames++;
+    if (delay > out_delay_longest) begin
+      out_delay_longest = delay;
+      out_delay_frame = frame.number;
+    end
+    if (delay > LAST_WORD_OUT_CYCLES) begin
+      check_failed($sformatf("frame %0d left %0d cycles after its last word was taken, with dec_ready high throughout, over %0d",
+                             frame.number, delay, LAST_WORD_OUT_CYCLES));
+    end
   endfunction
 
   function automatic void take_output_word();
@@ -704,6 +729,9 @@ module highland_tb;
     end
 
     // output transfers
+    if (!dec_ready) begin
+      output_stop_cycle = core_cycle;
+    end
     if (core_judging && core_low_edges == 0) begin
       if (hold_pending && (!dec_valid || dec_data != held_data || dec_last != held_last || dec_status != held_status)) begin
         check_failed("a decoded word changed or left before dec_ready took it");
@@ -1297,15 +1325,20 @@ module highland_tb;
     check_flags("backpressure with two statuses held");
   endtask
 
-  // Hold dec_ready low once the given number of words of a frame has left.
-  task automatic stop_inside_frame(int number, int words, int cycles);
+  // Wait until the given number of words of a frame has left.
+  task automatic wait_output_words(int number, int words, int timeout_cycles);
     for (int waited = 0; !(expected_frames.size() > 0 && expected_frames[0].number == number && out_count >= words); waited++) begin
-      if (waited >= 8000) begin
-        check_failed($sformatf("frame %0d did not reach word %0d of the output", number, words));
+      if (waited >= timeout_cycles) begin
+        check_failed($sformatf("frame %0d did not reach word %0d of the output", number, words - 1));
         return;
       end
       core_wait(1);
     end
+  endtask
+
+  // Hold dec_ready low once the given number of words of a frame has left.
+  task automatic stop_inside_frame(int number, int words, int cycles);
+    wait_output_words(number, words, 8000);
     ready_mode = READY_NEVER;
     core_wait(cycles);
     ready_mode = READY_ALWAYS;
@@ -1381,8 +1414,9 @@ module highland_tb;
   endtask
 
   // Run one round on each decoder: a frame A, three one-word frames for the other decoders,
-  // then a frame B for the decoder of A. Without late, B joins at slide 19 of A and then stops
-  // after position 3, so slide 23 of A must wait for position 4 of B. With late, B is offered
+  // then a frame B for the decoder of A. Without late, B pauses for 1500 cycles after position 3,
+  // and A must leave during the pause, since a frame whose words are all taken never waits for
+  // the input of the next. With late, B is offered
   // after A's word 30 has left (slide 16) at a delay swept by round and seed, which places its
   // position 0 from just before slide 19 of A to slide 22. If it misses slide 19, it must wait
   // for the next round.
@@ -1393,7 +1427,7 @@ module highland_tb;
     int     delay;
     longint apart;
 
-    note(late ? "frames offered around slides 19 to 23 of the decoder's frame" : "following frames held back after position 3");
+    note(late ? "frames offered around slides 19 to 23 of the decoder's frame" : "following frames paused after position 3");
     tx_gap_percent = 0;
     ready_mode = READY_ALWAYS;
     first = frame_number;
@@ -1412,20 +1446,14 @@ module highland_tb;
       wait_queue_empty();
       tx_hold = 1'b1;
       push_frame(24 + (round + seed) % 4);
-      for (int waited = 0; !(expected_frames.size() > 0 && expected_frames[0].number == a && out_count >= 31); waited++) begin
-        if (waited >= 4000) begin
-          check_failed($sformatf("frame %0d did not reach word 30 of the output", a));
-          break;
-        end
-        core_wait(1);
-      end
+      wait_output_words(a, 31, 4000);
       delay = 60 + 60 * round + 30 * (seed % 2);
       core_wait(delay);
       tx_hold = 1'b0;
       note($sformatf("round %0d: frame %0d offered %0d cycles after word 30 of frame %0d", round, a + 4, delay, a));
       wait_traffic_done(6000, "late frames");
     end
-    wait_traffic_done(20000, late ? "late frames" : "following frames held back");
+    wait_traffic_done(20000, late ? "late frames" : "following frames paused");
 
     // compare the last words of A and B
     for (int round = 0; round < 4; round++) begin
@@ -1437,8 +1465,8 @@ module highland_tb;
       end
       apart = last_word_cycle[b] - last_word_cycle[a];
       note($sformatf("round %0d: frame %0d out %0d cycles after frame %0d", round, b, apart, a));
-      if (!late && (!position_four_cycle.exists(b) || last_word_cycle[a] <= position_four_cycle[b])) begin
-        check_failed($sformatf("frame %0d ended before position 4 of frame %0d was taken, though slide 23 loads it", a, b));
+      if (!late && (!position_four_cycle.exists(b) || last_word_cycle[a] >= position_four_cycle[b])) begin
+        check_failed($sformatf("frame %0d waited for position 4 of frame %0d, whose input was paused", a, b));
       end
 
       // B is held before A ends, so it needs at most one empty slide, its warm-up and its own 24 slides.
@@ -1691,6 +1719,7 @@ module highland_tb;
     ring_rst_n = 1'b1;
     ring_idle(2);
     expect_register(8'h00, ID_VALUE, "after a ring reset during a packet");
+
     ring_unlock();
 
     traffic_on = 1'b0;
@@ -2235,6 +2264,12 @@ module highland_tb;
     run_over = 1'b1;
     note($sformatf("%0d frames opened, %0d frames out, %0d checked bit for bit, %0d ring bytes checked, %0d core resets",
                    frames_opened, frames_out, checked_frames, ring_bytes_checked, core_resets));
+    if (out_delay_frames > 0) begin
+      note($sformatf("last word out at most %0d cycles after the frame's last word was taken (frame %0d), over %0d frames with dec_ready high throughout",
+                     out_delay_longest, out_delay_frame, out_delay_frames));
+    end else begin
+      note("no frame kept dec_ready high from its last word taken to its last word out");
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
