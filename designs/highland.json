@@ -84,7 +84,8 @@
       "+test=gaps +seed=2",
       "+test=backpressure +seed=3",
       "+test=reset_min +seed=2",
-      "+test=config +seed=2"
+      "+test=config +seed=2",
+      "+test=input_pause"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,6 +16,7 @@ module highland_tb;
   localparam real CONFIG_DELAY_NS = 200.0;
   localparam int IDLE_FRAME_CYCLES = 1650;
   localparam int LAST_WORD_OUT_CYCLES = 2900;
+  localparam int PAUSE_CYCLES = 4000;
   localparam logic [15:0] CONTROL_RESET = 16'h0071;
   localparam logic [15:0] ID_VALUE = 16'h4C44;
 
@@ -400,8 +401,10 @@ module highland_tb;
   int      in_flight [4];
   longint  settled_since [4];
 
-  // last-word cycle of each frame number since the last core reset
+  // first-word and last-word cycles of each frame number since the last core reset
+  longint  first_word_cycle [int];
   longint  last_word_cycle [int];
+  longint  out_delay [int];
   int      distinct_frames = 0;
   int      checked_frames = 0;
 
@@ -455,7 +458,9 @@ module highland_tb;
     out_count = 0;
     hold_pending = 1'b0;
     short_count = 0;
+    first_word_cycle.delete();
     last_word_cycle.delete();
+    out_delay.delete();
     position_four_cycle.delete();
     for (int d = 0; d < 4; d++) begin
       done_count[d] = 0;
@@ -480,6 +485,7 @@ module highland_tb;
     open_frame.levels = candidates[15:8];
     open_frame.likely_level = sure[0] ? int'(sure[6:4]) : 7;
     open_frame.opened = $realtime;
+    first_word_cycle[frame_number] = core_cycle;
     if (!open_frame.predictable) begin
       check_failed($sformatf("bench: frame %0d opened by a word that no case file holds", frame_number));
     end
@@ -608,6 +614,7 @@ module highland_tb;
   function automatic void check_out_delay(frame_t frame);
     longint delay = core_cycle - frame.closed_cycle;
     out_delay_frames++;
+    out_delay[frame.number] = delay;
     if (delay > out_delay_longest) begin
       out_delay_longest = delay;
       out_delay_frame = frame.number;
@@ -1476,6 +1483,115 @@ module highland_tb;
     end
   endtask
 
+  // Pause frame 4 of each try after its first words. Frames 0 to 3 have all their words taken
+  // and must leave as if frame 4 were not there.
+  task automatic run_input_pause();
+    int     lengths [6] = '{9, 10, 30, 59, 60, 100};
+    int     first;
+    longint latency;
+    longint longest;
+
+    ready_mode = READY_ALWAYS;
+    tx_gap_percent = 0;
+    foreach (lengths[i]) begin
+      first = frame_number;
+      for (int n = 0; n < 4; n++) begin
+        push_frame(decodable_frame());
+      end
+      push_frame(decodable_frame(), FRAME_WORDS, lengths[i], PAUSE_CYCLES);
+      note($sformatf("frames %0d to %0d back to back, frame %0d paused for %0d cycles after %0d words",
+                     first, first + 3, first + 4, PAUSE_CYCLES, lengths[i]));
+      wait_traffic_done(PAUSE_CYCLES + 8000, "input_pause");
+
+      // time each frame from its first word
+      longest = 0;
+      for (int n = first; n < first + 4; n++) begin
+        if (!first_word_cycle.exists(n) || !last_word_cycle.exists(n)) begin
+          check_failed($sformatf("bench: frame %0d was not both opened and out", n));
+          continue;
+        end
+        latency = last_word_cycle[n] - first_word_cycle[n];
+        if (latency > longest) begin
+          longest = latency;
+        end
+        if (latency > IDLE_FRAME_CYCLES) begin
+          check_failed($sformatf("frame %0d out %0d cycles after its first word, over %0d, with frame %0d paused after %0d words",
+                                 n, latency, IDLE_FRAME_CYCLES, first + 4, lengths[i]));
+        end
+      end
+      note($sformatf("frames %0d to %0d out at most %0d cycles after their first words", first, first + 3, longest));
+      core_wait(200);
+    end
+
+    late_follower_search();
+    check_flags("input_pause");
+  endtask
+
+  // Find the first delay at which a frame X misses slide 19 of its decoder's frame W. X then
+  // waits for W to end, and the next frame of the same decoder, right behind X at full rate,
+  // gives the longest time from a last word taken to the last word out.
+  task automatic late_follower_search();
+    int low = 0;
+    int high = 128;
+    int delay;
+    bit joined;
+    bit low_seen = 1'b0;
+    bit high_seen = 1'b0;
+
+    note("frames offered ever later after word 30 of the decoder's frame");
+    while (high - low > 1) begin
+      delay = (low + high) / 2;
+      late_follower_probe(delay, joined);
+      if (joined) begin
+        low = delay;
+        low_seen = 1'b1;
+      end else begin
+        high = delay;
+        high_seen = 1'b1;
+      end
+    end
+    if (!low_seen || !high_seen) begin
+      check_failed($sformatf("bench: every frame offered from 1 to %0d cycles after word 30 %0s slide 19", high - 1, low_seen ? "joined" : "missed"));
+      return;
+    end
+    note($sformatf("a frame offered %0d cycles after word 30 of its decoder's frame is the first to miss slide 19", high));
+  endtask
+
+  // Offer X delay cycles after word 30 of W has left, then three one-word frames and the next frame of W's decoder.
+  task automatic late_follower_probe(int delay, output bit joined);
+    int     w = frame_number;
+    int     x = w + 4;
+    int     follower = w + 8;
+    longint apart;
+
+    push_frame(decodable_frame());
+    for (int k = 0; k < 3; k++) begin
+      push_short(0);
+    end
+    wait_queue_empty();
+    tx_hold = 1'b1;
+    push_frame(decodable_frame());
+    for (int k = 0; k < 3; k++) begin
+      push_short(0);
+    end
+    push_frame(decodable_frame());
+    wait_output_words(w, 31, 4000);
+    core_wait(delay);
+    tx_hold = 1'b0;
+    wait_traffic_done(8000, "late followers");
+
+    // compare the last words of W and X
+    joined = 1'b0;
+    if (!last_word_cycle.exists(w) || !last_word_cycle.exists(x) || !out_delay.exists(x) || !out_delay.exists(follower)) begin
+      check_failed($sformatf("bench: frames %0d, %0d and %0d not all out with dec_ready high", w, x, follower));
+      return;
+    end
+    apart = last_word_cycle[x] - last_word_cycle[w];
+    joined = apart <= 1300;
+    note($sformatf("delay %0d: frame %0d out %0d cycles after frame %0d (%0s), frames %0d and %0d out %0d and %0d cycles after their last words",
+                   delay, x, apart, w, joined ? "joined" : "missed slide 19", x, follower, out_delay[x], out_delay[follower]));
+  endtask
+
   // Wait until every queued word has been taken.
   task automatic wait_queue_empty();
     for (int waited = 0; tx_queue.size() != 0 || llr_valid; waited++) begin
@@ -2312,6 +2428,7 @@ module highland_tb;
       "reset_min": watchdog_ns = 120000.0;
       "core_reset": watchdog_ns = 250000.0;
       "ring": watchdog_ns = 150000.0;
+      "input_pause": watchdog_ns = 250000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
@@ -2346,6 +2463,7 @@ module highland_tb;
       "reset_min": run_reset_min();
       "ring": run_ring();
       "config": run_config();
+      "input_pause": run_input_pause();
       default: check_failed($sformatf("no run named %s", test_name));
     endcase
     finish_run();
