@@ -803,6 +803,10 @@ module highland_tb;
   logic [7:0]  expected_out = 8'h00;
   logic [7:0]  expected_out_mask = 8'h00;
   int          ring_bytes_checked = 0;
+  int          ring_out_errors = 0;
+  bit          ring_in_step = 1'b1;
+  bit          ring_ignored = 1'b0;
+  bit          ring_out_cut = 1'b0;
 
   function automatic void ring_register(logic [7:0] address);
     ring_value_mask = 16'hFFFF;
@@ -889,36 +893,58 @@ module highland_tb;
       end
     end
 
-    // Check what left for the byte sampled on the last edge. Bytes sampled on the
-    // two edges after ring_rst_n falls may or may not get through.
+    // Check what left for the byte sampled on the last edge. Bytes sampled on the two edges after
+    // ring_rst_n falls may or may not get through, but one that does must be the expected byte, and
+    // once one is cut the next is too.
     if (ring_low_edges >= 4 || (ring_release_edges >= 0 && ring_release_edges <= 2)) begin
       if ((ring_judging || ring_low_edges >= 6) && ring_out_valid) begin
         check_failed("ring_out_valid high during a ring reset");
+        ring_out_errors++;
       end
-    end else if (ring_judging && !(ring_low_edges == 2 || ring_low_edges == 3)) begin
+    end else if (ring_judging && (ring_low_edges == 2 || ring_low_edges == 3)) begin
+      if (ring_low_edges == 2) begin
+        ring_out_cut = 1'b0;
+      end
+      if (ring_out_valid && (ring_out_cut || !expected_out_valid || ((ring_out ^ expected_out) & expected_out_mask) != 8'h00)) begin
+        check_failed($sformatf("ring_out %02h at edge %0d of a ring reset, expected %0s", ring_out, ring_low_edges,
+                               !expected_out_valid || ring_out_cut ? "none" : $sformatf("%02h (mask %02h) or none", expected_out, expected_out_mask)));
+        ring_out_errors++;
+      end
+      ring_out_cut = !ring_out_valid;
+    end else if (ring_judging) begin
       if (ring_out_valid != expected_out_valid) begin
-        check_failed($sformatf("ring_out_valid is %0d, expected %0d", ring_out_valid, expected_out_valid));
+        check_failed($sformatf("ring_out_valid is %0d, expected %0d%0s", ring_out_valid, expected_out_valid,
+                               ring_ignored ? " (a byte after a ring reset, before any gap)" : ""));
+        ring_out_errors++;
       end else if (expected_out_valid && ((ring_out ^ expected_out) & expected_out_mask) != 8'h00) begin
         check_failed($sformatf("ring_out is %02h, expected %02h (mask %02h)", ring_out, expected_out, expected_out_mask));
+        ring_out_errors++;
       end else if (expected_out_valid) begin
         ring_bytes_checked++;
       end
     end
 
-    // The node is held in reset from the third edge that samples ring_rst_n low
-    // to the second edge that samples it high (two synchronizer stages).
+    // The node is held in reset from the third edge that samples ring_rst_n low to the second
+    // edge that samples it high (two synchronizer stages). After that it ignores every byte until
+    // a cycle with ring_in_valid low, since a stream that runs on through the reset gives no packet
+    // boundary. A gap in the reset's last cycle counts.
+    ring_ignored = 1'b0;
     if (ring_low_edges >= 3 || (ring_release_edges >= 0 && ring_release_edges <= 1)) begin
       ring_position = 0;
       ring_local = 1'b0;
       ring_control = CONTROL_RESET;
+      ring_in_step = !ring_in_valid;
+      expected_out_valid = 1'b0;
+    end else if (!ring_in_valid) begin
+      ring_position = 0;
+      ring_in_step = 1'b1;
+      expected_out_valid = 1'b0;
+    end else if (!ring_in_step) begin
+      ring_ignored = 1'b1;
       expected_out_valid = 1'b0;
     end else begin
-      expected_out_valid = ring_in_valid;
-      if (ring_in_valid) begin
-        ring_byte(ring_in);
-      end else begin
-        ring_position = 0;
-      end
+      expected_out_valid = 1'b1;
+      ring_byte(ring_in);
     end
   end
 
@@ -1125,18 +1151,21 @@ module highland_tb;
     rst_n = 1'b1;
   endtask
 
-  // Hold ring_rst_n low for the given number of ring edges and return at the
-  // first ring cycle in which the node is out of reset.
-  task automatic ring_reset(int cycles);
+  // Hold ring_rst_n low for the given number of ring edges and return after the given number of
+  // edges that sample it high, by default at the first ring cycle in which the node is out of
+  // reset. Unless the input is kept, ring_in_valid is low from the rise.
+  task automatic ring_reset(int cycles, int release_edges = 2, bit keep_input = 1'b0);
     ring_rst_n = 1'b0;
     repeat (cycles) @(posedge ring_clk);
     #1;
     ring_rst_n = 1'b1;
-    ring_in_valid = 1'b0;
-    @(posedge ring_clk);
-    #1;
-    @(posedge ring_clk);
-    #1;
+    if (!keep_input) begin
+      ring_in_valid = 1'b0;
+    end
+    repeat (release_edges) begin
+      @(posedge ring_clk);
+      #1;
+    end
   endtask
 
   function automatic int decodable_frame();
@@ -1836,12 +1865,107 @@ module highland_tb;
     ring_idle(2);
     expect_register(8'h00, ID_VALUE, "after a ring reset during a packet");
 
+    // A packet whose byte 0 comes on the second edge after the rise is lost, and its other bytes
+    // must not be taken as a packet. One whose byte 0 comes on the fourth edge after a gap is taken.
+    note("packets just after a ring reset");
+    ring_reset(RING_RESET_CYCLES, 1);
+    ring_access(2'b10, 6'd1, 8'h40, 16'h0100, value);
+    expect_register(8'h01, CONTROL_RESET, "CONTROL after a packet in the ring reset's last cycle");
+    ring_reset(RING_RESET_CYCLES, 3);
+    ring_write(8'h01, 16'h0011);
+    expect_register(8'h01, 16'h0011, "CONTROL written on the fourth edge after a ring reset");
+    ring_write(8'h01, CONTROL_RESET);
     ring_unlock();
+
+    sweep_stream_resets();
 
     traffic_on = 1'b0;
     wait_traffic_done(12000, "ring_reset");
     check_flags("ring_reset");
     check_counters_exact("ring_reset, counters kept through ring resets");
+  endtask
+
+  // Runs of bytes forwarded from the stream, each from byte 0 of a packet. Only a ring reset may
+  // cut one short.
+  logic [7:0] stream_forwarded [4] = '{8'h80, 8'h40, 8'h01, 8'h00};
+  bit         stream_watch = 1'b0;
+  int         stream_run = 0;
+  bit         stream_run_bad = 1'b0;
+  int         stream_errors = 0;
+
+  always @(posedge ring_clk) begin
+    if (stream_watch && ring_out_valid) begin
+      if (!stream_run_bad && ring_out != stream_forwarded[stream_run % 4]) begin
+        check_failed($sformatf("forwarded stream out of step: byte %0d of a run is %02h, expected %02h", stream_run, ring_out, stream_forwarded[stream_run % 4]));
+        stream_run_bad = 1'b1;
+        stream_errors++;
+      end
+      stream_run++;
+    end else begin
+      if (stream_watch && !stream_run_bad && stream_run % 4 != 0 && ring_low_edges < 2) begin
+        check_failed($sformatf("forwarded stream cut after %0d bytes outside a ring reset", stream_run));
+        stream_errors++;
+      end
+      stream_run = 0;
+      stream_run_bad = 1'b0;
+    end
+  end
+
+  // Minimum ring resets swept over the phases of a gapless stream of reads for the next lane.
+  // The node must take and forward nothing from the reset until the stream's next gap.
+  task automatic sweep_stream_resets();
+    logic [15:0] value;
+    int          tries = 24;
+    int          lead;
+    int          packets;
+    int          errors_before;
+    int          stream_errors_before;
+    int          control_wrong = 0;
+    int          forward_wrong = 0;
+    int          step_wrong = 0;
+
+    note("ring resets swept over a gapless packet stream");
+    ring_lock();
+    for (int t = 0; t < tries; t++) begin
+      ring_write(8'h01, CONTROL_RESET);
+      errors_before = ring_out_errors;
+      stream_errors_before = stream_errors;
+      stream_watch = 1'b1;
+
+      // reset after lead bytes of the stream, then about 180 more cycles of it
+      lead = 40 + t;
+      packets = (lead + RING_RESET_CYCLES + 180) / 4 + 1;
+      fork
+        for (int k = 0; k < packets; k++) begin
+          ring_access(2'b10, 6'd1, 8'h40, 16'h0100, value, 1'b1);
+        end
+        begin
+          repeat (lead) begin
+            @(posedge ring_clk);
+            #1;
+          end
+          ring_reset(RING_RESET_CYCLES, 0, 1'b1);
+        end
+      join
+      ring_idle(3);
+      stream_watch = 1'b0;
+
+      // registers kept and nothing out of step
+      ring_read(8'h01, value);
+      if (value != CONTROL_RESET) begin
+        check_failed($sformatf("ring reset at byte %0d of a packet stream: CONTROL reads %04h, expected %04h", lead % 4, value, CONTROL_RESET));
+        control_wrong++;
+      end
+      if (ring_out_errors != errors_before) begin
+        forward_wrong++;
+      end
+      if (stream_errors != stream_errors_before) begin
+        step_wrong++;
+      end
+    end
+    ring_unlock();
+    note($sformatf("%0d ring resets in a packet stream: CONTROL wrong after %0d, bytes forwarded before a gap after %0d, out of step after %0d",
+                   tries, control_wrong, forward_wrong, step_wrong));
   endtask
 
   // Resets at their minimum lengths from a random state.
