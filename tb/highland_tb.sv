@@ -405,6 +405,7 @@ module highland_tb;
   longint  first_word_cycle [int];
   longint  last_word_cycle [int];
   longint  out_delay [int];
+  int      frame_level [int];
   int      distinct_frames = 0;
   int      checked_frames = 0;
 
@@ -461,6 +462,7 @@ module highland_tb;
     first_word_cycle.delete();
     last_word_cycle.delete();
     out_delay.delete();
+    frame_level.delete();
     position_four_cycle.delete();
     for (int d = 0; d < 4; d++) begin
       done_count[d] = 0;
@@ -569,6 +571,14 @@ module highland_tb;
       for (int l = LEVELS - 1; l >= 0; l--) begin
         if (matched < 0 && frame.levels[l] && block_matches(frame, l, status)) begin
           matched = l;
+        end
+      end
+
+      // record the level the frame took, allowed or not
+      frame_level[frame.number] = matched;
+      for (int l = LEVELS - 1; l >= 0 && frame_level[frame.number] < 0; l--) begin
+        if (block_matches(frame, l, status)) begin
+          frame_level[frame.number] = l;
         end
       end
       if (matched < 0) begin
@@ -1553,7 +1563,90 @@ module highland_tb;
     end
 
     late_follower_search();
+
+    // start words that wait at the framer while the level changes
+    held_start_level(7, 1);
+    held_start_level(6, 2);
+    held_start_level(5, 1);
+    held_start_level(4, 2);
+    ring_lock();
+    ring_write(8'h01, CONTROL_RESET);
+    ring_unlock();
     check_flags("input_pause");
+  endtask
+
+  // Fill the block behind a stopped output until the start word of frame 10, which ends frame 9
+  // short, waits at the framer for slot 4, then change the level. Frame 10 must keep the level in
+  // force when its start word was taken, though its slot opens after the change.
+  task automatic held_start_level(int old_level, int new_level);
+    int      first = frame_number;
+    int      held = first + 10;
+    int      taken_before;
+    realtime written;
+    realtime taken;
+
+    ring_lock();
+    ring_write(8'h01, CONTROL_RESET);
+    written = last_byte_time;
+    ring_unlock();
+    wait_ns(written + CONFIG_DELAY_NS - $realtime);
+
+    // Frames 0 to 8, the first 100 words of frame 9 and a level frame. The short frame's result
+    // is known at level 7 only, so frame 9 pauses while the old level is written.
+    ready_mode = READY_NEVER;
+    for (int n = 0; n < 9; n++) begin
+      push_frame(decodable_frame());
+    end
+    push_frame(1, short_length(1), 50, 400);
+    push_frame(CASE_FRAMES + (first + seed) % LEVEL_FRAMES);
+    for (int waited = 0; !(frame_number == held && open_frame.length >= 50); waited++) begin
+      if (waited >= 8000) begin
+        check_failed($sformatf("bench: frame %0d did not reach its pause behind a stopped output", held - 1));
+        break;
+      end
+      core_wait(1);
+    end
+    ring_lock();
+    ring_write(8'h01, 16'(16 * old_level + 1));
+    written = last_byte_time;
+    ring_unlock();
+    wait_ns(written + CONFIG_DELAY_NS - $realtime);
+    if (frame_number != held || open_frame.length != 50) begin
+      check_failed($sformatf("bench: frame %0d went on before level %0d was in force", held - 1, old_level));
+    end
+
+    // the start word of frame 10
+    for (int waited = 0; frame_number <= held; waited++) begin
+      if (waited >= 8000) begin
+        check_failed($sformatf("bench: start word of frame %0d not taken behind a stopped output", held));
+        break;
+      end
+      core_wait(1);
+    end
+    taken = last_open_time;
+    taken_before = words_taken;
+    if (open_frame.levels != 8'h01 << old_level) begin
+      check_failed($sformatf("bench: frame %0d may take levels %08b, not only level %0d", held, open_frame.levels, old_level));
+    end
+
+    // change the level while the start word waits
+    wait_ns(taken + 300.0 - $realtime);
+    ring_lock();
+    ring_write(8'h01, 16'(16 * new_level + 1));
+    ring_unlock();
+    core_wait(3000);
+    if (words_taken != taken_before) begin
+      check_failed($sformatf("bench: %0d words after the start word of frame %0d taken behind a stopped output", words_taken - taken_before, held));
+    end
+    ready_mode = READY_ALWAYS;
+    wait_traffic_done(12000, "held start words");
+
+    if (!frame_level.exists(held) || frame_level[held] != old_level) begin
+      check_failed($sformatf("frame %0d decoded at level %0d, not at level %0d, which was in force when its start word was taken",
+                             held, frame_level.exists(held) ? frame_level[held] : -1, old_level));
+    end
+    note($sformatf("frame %0d held at the framer from level %0d to level %0d, decoded at level %0d", held, old_level, new_level,
+                   frame_level.exists(held) ? frame_level[held] : -1));
   endtask
 
   // Find the first delay at which a frame X misses slide 19 of its decoder's frame W. X then
