@@ -84,8 +84,7 @@
       "+test=gaps +seed=2",
       "+test=backpressure +seed=3",
       "+test=reset_min +seed=2",
-      "+test=config +seed=2",
-      "+test=input_pause"
+      "+test=config +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1457,6 +1457,9 @@ module highland_tb;
     push_frame(decodable_frame());
     wait_traffic_done(6000, "gaps after idle");
     check_flags("gaps after idle");
+
+    // paused frames that must not hold back the frames before them
+    run_input_pause();
   endtask
 
   // Run one round on each decoder: a frame A, three one-word frames for the other decoders,
@@ -2645,7 +2648,7 @@ module highland_tb;
       "reset_min": watchdog_ns = 120000.0;
       "core_reset": watchdog_ns = 250000.0;
       "ring": watchdog_ns = 150000.0;
-      "input_pause": watchdog_ns = 250000.0;
+      "gaps": watchdog_ns = 350000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
@@ -2680,7 +2683,6 @@ module highland_tb;
       "reset_min": run_reset_min();
       "ring": run_ring();
       "config": run_config();
-      "input_pause": run_input_pause();
       default: check_failed($sformatf("no run named %s", test_name));
     endcase
     finish_run();
