@@ -98,10 +98,11 @@ Reset             Minimum length               Constraint at the pin
                                                the synchronizer, no hold check
 ================  ===========================  ================================================
 
-Both clocks must run while a reset is low. Either reset may be applied alone
-at any time. What each does to the other domain, and when ``llr_ready``
-falls and rises around a core reset, is given in the interface document,
-section Resets.
+Both resets must be applied at power-up, and both clocks must run whenever
+the block is in use. After power-up either reset may be applied alone at
+any time. What each does to the other domain, and when ``llr_ready`` and
+the ring's ports fall and rise around a reset, is given in the interface
+document, section Resets.
 
 Port budgets
 ------------
