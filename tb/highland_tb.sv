@@ -1680,6 +1680,15 @@ module highland_tb;
       return;
     end
     note($sformatf("a frame offered %0d cycles after word 30 of its decoder's frame is the first to miss slide 19", high));
+
+    // Offer X later still, once on each decoder, so that its position 0 is held while W is in slides 20 to 22,
+    // where no load may take it.
+    for (int k = 0; k < 4; k++) begin
+      late_follower_probe(high + 60 + 20 * k, joined);
+      if (joined) begin
+        check_failed($sformatf("bench: a frame offered %0d cycles after word 30 joined slide 19", high + 60 + 20 * k));
+      end
+    end
   endtask
 
   // Offer X delay cycles after word 30 of W has left, then three one-word frames and the next frame of W's decoder.
