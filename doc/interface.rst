@@ -114,7 +114,7 @@ after the frame's last word is taken (its 224th word, or the start word
 that ends it short), whatever the input does after it. A frame is sent to
 its decoder only once 60 of its words (positions 0 to 5) have been taken or
 it has ended, so no frame waits for a later frame's input. A frame into an
-idle block whose words come one a cycle leaves about 1,550 cycles after its
+idle block whose words come one a cycle leaves 1,555 cycles after its
 start.
 
 Register ring
