@@ -178,6 +178,27 @@ Known weaknesses, none of which changes a released figure:
 * The release build of run clean-1 took five passes of `make signoff` in
   one build folder; one uninterrupted pass at the release commit has not
   been run.
+* The interface's bound of 2,900 cycles from a frame's last word taken to
+  its last word out is derived for decoders that do not wait for output
+  credits (specification, Frames and idle); no input that makes one wait
+  there was found or ruled out. The testbench checks the bound on every
+  frame whose output stays ready, and its longest case, a frame behind
+  one that just missed its join, took 2,578 cycles.
+* The testbench does not cover a frame paused after some words and then
+  ended short, a ring input that is high on the first edge after
+  `ring_rst_n` rises and low only on the second, or the paused-input rule
+  with `dec_ready` toggling, since its timer skips any frame whose output
+  was not ready throughout. Its ring checker takes the node as out of reset
+  from the third edge after the rise, one edge earlier than the interface
+  promises.
+* The mutant check on the top draws a survivor in the scheduler (mutant
+  13, `slide == 5'd19` with bit 2 stuck at 0 in the logic of
+  `load_active`), which makes slide 23 write one load word in its first
+  cycle when a late frame's position 0 is already held. With the mutant
+  applied by hand, both `gaps` runs still pass, though their late-follower
+  probes put such a frame on every decoder, and the write carries no
+  column 9, which alone releases held words. Whether any input makes it
+  visible was not settled, and no proof was run.
 
 ## RTL freeze
 
