@@ -283,7 +283,7 @@ West and east columns          42.55 and 17.01 um
 Outer channels                 3.24 um
 Middle channel                 5.45 um
 Band above the partitions      0 um
-Utilization at sizing          43.9% (target 50%)
+Utilization at sizing          44.0% (target 50%)
 =============================  ==============================
 
 The outline goals of the specification's limits hold each level to the
@@ -518,7 +518,7 @@ Channels and band
 
 With the current netlists the outer channels come out below zero, under the
 3.24 um that a row of repeaters needs, so they are held at 3.24 um and the
-band comes out at zero. The top then sits at 43.9% at sizing against 50%,
+band comes out at zero. The top then sits at 44.0% at sizing against 50%,
 and revision B at 46.5% against 54%, because the columns are set by their
 macros and their logic, the strip by the streams' tracks, the middle
 channel by its logic and the outer channels by their minimum. The die meets

@@ -60,6 +60,9 @@ highland_b-clean-1    1a40349  sign-off        +15.5     0        +5.1    0     
 decoder_b-cut-1       none     ECO stage       -32.9     -163.9   +0.0    0         -       9,092
 decoder_b-cut-2       6616be3  sign-off        +20.8     0        +4.3    0         0       9,105
 decoder_a-cut-2       6616be3  sign-off        +16.5     0        +0.8    0         0       9,270
+decoder_a-clean-2     53e637f  sign-off        +16.5     0        +0.8    0         0       9,270
+decoder_b-clean-2     53e637f  sign-off        +20.8     0        +4.3    0         0       9,105
+highland_a-clean-2    4fce384  final           -80.6     -831.1   +0.6    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -94,3 +97,5 @@ Records:
 * :doc:`decoder_b-cut-2`, the same cut at seven threads with the last ECO stage's two rounds at the partition,
   which also covers decoder_a-cut-2
 * :doc:`release-1`, ``signoff run --release`` at each level on the databases of run clean-1
+* :doc:`clean-2`, the rebuild of every level on the mended top RTL and the flow with the last ECO stage at every
+  level, which covers decoder_a-clean-2, decoder_b-clean-2, highland_a-clean-2 and highland_b-clean-2

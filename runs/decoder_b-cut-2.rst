@@ -94,8 +94,9 @@ SIGNOFF PASS at all four levels.
 The rebuild on that flow
 ------------------------
 
-The flow change stands on branch ``partition-last-eco`` (commit 6616be3,
-not on main): every level takes the last ECO stage's two rounds and the
+The flow change stood on branch ``partition-last-eco`` (commit 6616be3,
+never on main, and lost with the machine that held it; the same change is
+commit 53e637f on main, built in run clean-2): every level takes the last ECO stage's two rounds and the
 route clean-up, each ECO stage that writes a database writes the clock
 latency file again, and the cut relief above. ``make -j2 THREADS=7`` of
 all four levels started from run clean-1's build folder at 15:53 UTC:

@@ -1,32 +1,32 @@
 name,figure,value
 decoder_a,bench_decode_cycles,1200
 decoder_a,bench_frame_interval_cycles,300
-decoder_a,cell_area_um2,9235.09
+decoder_a,cell_area_um2,9270.02
 decoder_a,core_area_um2,21685.7
 decoder_a,die_area_um2,22338.9
 decoder_a,excepted_endpoints,0
 decoder_a,exceptions,1
-decoder_a,hold_slack_ns,0.001931
+decoder_a,hold_slack_ns,0.000794
 decoder_a,period_ns,1
-decoder_a,power_mw,100.09
-decoder_a,setup_slack_ns,0.022211
+decoder_a,power_mw,100.135
+decoder_a,setup_slack_ns,0.016474
 decoder_a,synth_cells,60551
 decoder_a,timed_endpoints,39206
-decoder_a,wire_length_um,432463
+decoder_a,wire_length_um,434566
 decoder_b,bench_decode_cycles,1200
 decoder_b,bench_frame_interval_cycles,300
-decoder_b,cell_area_um2,9284.62
-decoder_b,core_area_um2,20085.4
-decoder_b,die_area_um2,20710
+decoder_b,cell_area_um2,9104.57
+decoder_b,core_area_um2,20150.7
+decoder_b,die_area_um2,20776.5
 decoder_b,excepted_endpoints,0
 decoder_b,exceptions,1
-decoder_b,hold_slack_ns,0.003651
+decoder_b,hold_slack_ns,0.004264
 decoder_b,period_ns,1
-decoder_b,power_mw,100.097
-decoder_b,setup_slack_ns,0.009652
+decoder_b,power_mw,99.6097
+decoder_b,setup_slack_ns,0.020811
 decoder_b,synth_cells,60551
 decoder_b,timed_endpoints,39206
-decoder_b,wire_length_um,431227
+decoder_b,wire_length_um,415517
 highland_a,bench_decode_cycles,1200
 highland_a,bench_frame_interval_cycles,300
 highland_a,cell_area_um2,2448.9

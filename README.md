@@ -14,6 +14,35 @@ level `highland`, in two outlines (revisions A and B).
 
 *`highland_a` (upper) and `highland_b` (lower) as released (run clean-1, commit 9a86316), on outlines of 107,917 and 100,427 um2 within the goals of 108,000 and 100,880 um2: the six frame slots in the west column, the four decoder partitions with the wider middle channel that holds the ring node, counters and snapshot, the reorder buffers in the east column and the pipeline strip along the south edge; B's partitions are 13.23 um lower.*
 
+## Status
+
+Release 1.0 (below) has three defects at its ports, which the top's RTL
+of commit 4fce384 mends (see RTL freeze): a frame whose input paused after
+its position 0 held back the complete frames before it for as long as the
+pause lasted, a ring reset inside a gapless packet stream put this lane and
+the lanes after it out of step, and a frame whose start word ended the
+frame before it short took the saturation level in force when its slot
+freed. The mended design is being rebuilt in run clean-2 with the flow of
+commit 53e637f, which ends every level on the last ECO stage's two rounds
+on the extracted layout and cuts revision B's partition two rows less
+(runs/clean-2.rst). **The mended RTL is not signed off yet**: its two
+partitions read SIGNOFF PASS, and its two tops were in their ECO stages
+when this was written. The table under Release 1.0 gives the released
+figures of run clean-1, on the RTL before the mends.
+
+| Target | Specification | Run clean-2, partitions (commit 53e637f, signed off at 47c89e1) |
+|---|---|---|
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows) |
+| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows) |
+| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps (FF); `decoder_b` setup +20.8 ps, hold +4.3 ps (FF) |
+| Frame time and frame interval (bench, through the top's RTL) | 1,200 and 300 cycles | 1,200 and 300 |
+| Utilization (own script) | 51% in A, 55% in B | 51.8% and 54.9%, both within the 1 point of tolerance |
+| Register clock skew (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS), 32.6 ps (FF); `decoder_b` **65.3 ps** (SS), a miss, and 45.7 ps (FF) |
+| Die area | 22,620 and 21,110 um2 at most | 22,339 and 20,776 um2 |
+| SLVT share | at most 32% | 0.3% in both |
+| Static IR drop, partition share | at most 0.4% | 0.27% in both |
+| Mutants, coverage | as the command requires | 29 of 30 and 20 of 20 in both; lines 99.8%, branches 99.4% |
+
 ## Release 1.0
 
 **Release 1.0 is declared at commit 9a86316.** Run clean-1 built all four
@@ -103,12 +132,13 @@ which took `decoder_b`'s register skew from 82.5 ps to 57.0 ps.
 
 ## Open misses
 
-Each miss below stands in `signoff/pending` with its figure.
+Each miss below stands in `signoff/pending` with its figure, but the last, which is a run not yet ended.
 
 | Miss | Best figure | Cause |
 |---|---|---|
 | Utilization of both tops (own script) | 44.9% in A and 47.4% in B against 50% and 54% (run clean-1, 1a40349) | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Utilization of `decoder_b` (own script) | 56.0% (56.02%) against 55%, 1 point of tolerance (run clean-1, 1a40349); 54.9% in scratch run decoder_b-cut-2, not yet in the flow | The cut of 13.23 um was sized at synthesis, before the ECO stage's 849 hold buffers. |
+| Register clock skew of `decoder_b` (own script) | 65.3 ps at SS against 60 ps (run clean-2, 53e637f); 57.0 ps in release 1.0 | Two registers on one leaf net arrive 16 ps before all others. The leaf's dummy load is an INVx2, which the clock ECO does not take as a dummy load, so it would delay them only at their pins, and its log shows no stage there. A stage of about 17 ps at their pins (they launch with 67.9 and 736.6 ps of setup slack) would give about 49 ps; it changes the partition's mean clock arrival, so `highland_b` must then be built again. |
+| The tops on the mended RTL | SIGNOFF PASS at both tops | Run clean-2 is building them (runs/clean-2.rst). |
 
 Three different attempts missed the tops' utilization:
 
@@ -124,7 +154,7 @@ at 60%, both refused above, A would reach only about 48.3% and B about
 the measured limits closes this miss. A larger top or smaller partitions
 would give the channels and strip their room back.
 
-Three attempts on `decoder_b`'s utilization; the third closes it outside the flow:
+Three attempts on `decoder_b`'s utilization, a miss of release 1.0 (56.0%); the third is in the flow since commit 53e637f and met it in run clean-2 (54.9%):
 
 | Attempt | Run, commit | Result |
 |---|---|---|
@@ -136,17 +166,10 @@ At seven threads the cut's placement, routes and ECO stage came out byte
 for byte as at four, so the ECO stage's miss is no chance of the draw: it
 repairs on global-route estimates, which read the worst path 48.9 ps
 better than extraction (run decoder_b-cut-2). Taking the last ECO stage
-into the partitions' flow changes `decoder_a`'s database too (scratch:
-setup +16.5 ps, hold +3.4 ps, utilization 51.8%), so both tops must be
-built and signed off again on the new views, revision B's on its new
-outline (about 100,733 um2 against the goal of 100,880 um2); until that
-rebuild ends with SIGNOFF PASS at every level, run clean-1's databases are
-the signed-off ones and this miss stays listed. The flow change stands on
-branch `partition-last-eco` (commit 6616be3, not on main). Its rebuild has
-brought both partitions through: `decoder_a` at SIGNOFF PASS (setup
-+16.5 ps, hold +0.8 ps) and `decoder_b` with every item but the record
-passing (+20.8 ps, +4.3 ps, 54.9%), both with their own `--out` and no
-record; the tops had reached their ECO stage (runs/decoder_b-cut-2.rst).
+into the partitions' flow changes `decoder_a`'s database too (setup
++16.5 ps, hold +0.8 ps, utilization 51.8%), and revision B's die becomes
+100,733 um2 against the goal of 100,880 um2. The shorter cut also brought
+`decoder_b`'s register skew miss above.
 
 Known weaknesses, none of which changes a released figure:
 
