@@ -59,6 +59,12 @@ Register clock skew, SS / FF    33.0 / 32.6 ps, pass     **65.3** / 45.7 ps, fai
                                                          at SS (60 ps)
 ==============================  =======================  =======================
 
+``make scan-flush-decoder_a`` shifted every chain of ``decoder_a``'s final
+netlist (4 chains, 9,448 flops, ``scan_flush: PASS``), and ``make
+revision-match-decoder`` proved ``decoder_b``'s netlist equal to
+``decoder_a``'s with the scan enable held off (29,589 of 29,589 compared
+points, one register that differs only in drive strength).
+
 ``decoder_b``'s utilization, a miss of run clean-1 (56.0%), is met. Its
 register skew at SS rose from 57.0 ps (run clean-1) to 65.3 ps, and the
 miss is already there after the ECO stage (65.2 ps on ``6_eco``), so the
