@@ -62,7 +62,8 @@ decoder_b-cut-2       6616be3  sign-off        +20.8     0        +4.3    0     
 decoder_a-cut-2       6616be3  sign-off        +16.5     0        +0.8    0         0       9,270
 decoder_a-clean-2     53e637f  sign-off        +16.5     0        +0.8    0         0       9,270
 decoder_b-clean-2     53e637f  sign-off        +20.8     0        +4.3    0         0       9,105
-highland_a-clean-2    4fce384  final           -80.6     -831.1   +0.6    0         -       -
+highland_a-clean-2    4fce384  sign-off        +27.4     0        +7.0    0         0       2,468
+highland_b-clean-2    4fce384  final           -77.4     -787.0   -8.9    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:

@@ -92,11 +92,87 @@ Tops
 ----
 
 Both tops were started on their partitions' views at 02:33 and 02:35 UTC.
-The flow's figures so far::
+Revision B's die is 566.14 x 177.93 um (100,733 um2 against the goal of
+100,880 um2). The flow's figures::
 
     highland_a  Timing global_route: setup WNS -2.0 ps, TNS -2.7 ps, hold WNS 1.9 ps
     highland_a  Timing final: setup WNS -80.6 ps, TNS -831.1 ps, hold WNS 0.6 ps
+    highland_a  Timing eco: setup WNS -21.8 ps, TNS -48.7 ps, hold WNS 5.8 ps
+    highland_a  Timing last_eco_1: setup WNS 23.0 ps, TNS 0.0 ps, hold WNS -13.8 ps
+    highland_a  Timing last_eco_2: setup WNS 23.1 ps, TNS 0.0 ps, hold WNS 2.1 ps
+    highland_a  Route clean-up: no violation left by 7_2_eco; taken over
     highland_b  Timing global_route: setup WNS -10.6 ps, TNS -10.6 ps, hold WNS -6.5 ps
+    highland_b  Timing final: setup WNS -77.4 ps, TNS -787.0 ps, hold WNS -8.9 ps
 
-highland_a's detailed route took 49 minutes beside the partitions'
-sign-off runs.
+highland_a's detailed route took 49 minutes and highland_b's 105 (3
+violations left for the ECO stage, which routes every signal net again),
+beside the partitions' sign-off runs; in run clean-1 they took 26 and 43.
+
+Round 1 of highland_a's last ECO stage found no hold violation in its
+repair, and after its incremental route the extracted layout read
+-13.8 ps at FF, all on scan paths inside the slot readers (QN to SI)
+between registers whose clocks arrive 59 ps apart::
+
+    -13.8 ps  gen_lane[1].u_reader.address[7]_reg -> gen_lane[1].u_reader.address[4]_reg/SI
+    -11.5 ps  gen_lane[0].u_reader.slot_closed[3]_reg -> gen_lane[0].u_reader.slot_written[8]_reg/SI
+    -10.9 ps  gen_lane[3].u_reader.address[4]_reg -> gen_lane[3].u_reader.address[7]_reg/SI
+
+Round 2 repaired them on the extracted wires (20 endpoints, 24 hold
+buffers) and ended at +2.1 ps, with no route violation and no pin over the
+slew limit. Why round 1's repair did not see them was not analysed.
+
+``signoff run --record signoff/highland_a.toml`` (not through make, whose
+sign-off target would have signed the partition off again first) read
+**SIGNOFF PASS**, 29 checks passed, at commit d1aa763, whose sign-off
+inputs are those of the build:
+
+==============================  ==================================================
+Item                            highland_a
+==============================  ==================================================
+Setup at SS, TT, FF             +27.4 ps (lane 2's ``read_slot`` into lane 0's
+                                ``slot_written[44]``), +162.0, +226.4 ps
+Hold at SS, TT, FF              +21.2, +13.1, +7.0 ps
+Port registers against the      16.8 ps (``clk``), 3.3 ps (``ring_clk``)
+mean clock arrival (SS)
+Slew, capacitance               0 pins over; worst slew 271.9 ps at SS
+Static IR drop                  0.59% (VDD), 0.61% (VSS), at ``u_decoder1``
+DRC                             0, on 228 of 1,140 windows
+Die area (goal)                 107,917 um2 (108,000)
+Cell area                       2,468 um2
+Mutants caught, all / control   27 of 30 / 19 of 20
+Coverage, lines / branches      99.9% / 99.4%
+Frame time, frame interval      1,200 and 300 cycles (bench)
+==============================  ==================================================
+
+The mutant draw differs from run clean-1's: besides the three survivors
+that formal/README.rst answers, it holds mutant 13 in the scheduler
+(``slide == 5'd19`` with bit 2 stuck at 0 in the logic of
+``load_active``), which the README lists.
+
+The project's scripts on revision A's final databases:
+
+==============================  ==================================================
+Script                          Outcome
+==============================  ==================================================
+Utilization (own script)        45.0% against 50%, fails (the listed miss)
+SLVT share                      4.0%, pass
+Top's clock tree                pass: register skew 36.6 ps (SS), 49.0 ps (FF);
+                                partitions -17.9 to +3.2 ps from the top's
+                                registers at SS, +2.5 to +17.1 ps at FF; ring
+                                clock skew 7.0 ps
+Flat timing, func               setup +18.1 ps, hold +14.4 ps (SS), +6.5 ps (FF)
+Flat timing, shift              setup +453.7 ps, hold +25.4 ps (SS), +7.0 ps (FF)
+Scan flush                      20 chains, 40,813 flops with the partitions, pass
+Frame time on the final         ``make frame-time-a``: ``decode_cycles`` 1,200,
+netlists                        ``frame_interval_cycles`` 300, BENCH PASS
+Hand-off check                  ``make handoff-check-a``: views agree with the
+                                layout, both SDCs read alone
+==============================  ==================================================
+
+``decoder_a``'s hold of +0.8 ps at FF holds in the flat timing, whose worst
+hold at FF is +6.5 ps.
+
+Open at the end of the working session: highland_b was in its ECO stage,
+so its last ECO stage, sign-off, frame time on its netlists, the pin match
+of B against A, the revision match of the tops and revision B's hand-off
+check did not run.

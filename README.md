@@ -25,13 +25,24 @@ frame before it short took the saturation level in force when its slot
 freed. The mended design is being rebuilt in run clean-2 with the flow of
 commit 53e637f, which ends every level on the last ECO stage's two rounds
 on the extracted layout and cuts revision B's partition two rows less
-(runs/clean-2.rst). **The mended RTL is not signed off yet**: its two
-partitions read SIGNOFF PASS, and its two tops were in their ECO stages
-when this was written. The table under Release 1.0 gives the released
-figures of run clean-1, on the RTL before the mends.
+(runs/clean-2.rst). **The mended RTL is not signed off yet**: both
+partitions and `highland_a` read SIGNOFF PASS, and `highland_b` was in its
+ECO stage when the working session ended, so revision B's top, its frame
+time, the pin match and the tops' revision match are still open. The table
+under Release 1.0 gives the released figures of run clean-1, on the RTL
+before the mends.
 
-| Target | Specification | Run clean-2, partitions (commit 53e637f, signed off at 47c89e1) |
+| Target | Specification | Run clean-2 (flow of 53e637f on the RTL of 4fce384; partitions signed off at 47c89e1, `highland_a` at d1aa763) |
 |---|---|---|
+| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (DRC on 228 of 1,140 windows); setup +27.4 ps at SS, hold +7.0 ps at FF |
+| Sign-off, `highland_b` | SIGNOFF PASS | not run: the top was in its ECO stage (flow setup -77.4 ps at the final stage) |
+| Frame time and interval on revision A's final netlists (`make frame-time-a`) | 1,200 and 300 cycles | 1,200 and 300 |
+| Flat timing across the hierarchy, revision A (own script) | slack at least 0 | func setup +18.1 ps, hold +14.4 ps (SS), +6.5 ps (FF); shift hold +25.4 ps (SS), +7.0 ps (FF) |
+| Top's clock tree against the partitions, revision A (own script) | within 30 ps | register skew 36.6 ps (SS), 49.0 ps (FF); partitions -17.9 to +3.2 ps at SS, +2.5 to +17.1 ps at FF |
+| Scan chains, revision A (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops; `highland_a` 20 chains, 40,813 flops |
+| Utilization, `highland_a` (own script) | 50% | **45.0%**, the listed miss |
+| Hand-off views, revision A (`make handoff-check-a`) | agree with the layout | pass |
+| `decoder_b` against `decoder_a` (`make revision-match-decoder`) | equivalent | 29,589 of 29,589 points proven |
 | Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows) |
 | Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows) |
 | Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps (FF); `decoder_b` setup +20.8 ps, hold +4.3 ps (FF) |
@@ -138,7 +149,7 @@ Each miss below stands in `signoff/pending` with its figure, but the last, which
 |---|---|---|
 | Utilization of both tops (own script) | 44.9% in A and 47.4% in B against 50% and 54% (run clean-1, 1a40349) | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
 | Register clock skew of `decoder_b` (own script) | 65.3 ps at SS against 60 ps (run clean-2, 53e637f); 57.0 ps in release 1.0 | Two registers on one leaf net arrive 16 ps before all others. The leaf's dummy load is an INVx2, which the clock ECO does not take as a dummy load, so it would delay them only at their pins, and its log shows no stage there. A stage of about 17 ps at their pins (they launch with 67.9 and 736.6 ps of setup slack) would give about 49 ps; it changes the partition's mean clock arrival, so `highland_b` must then be built again. |
-| The tops on the mended RTL | SIGNOFF PASS at both tops | Run clean-2 is building them (runs/clean-2.rst). |
+| `highland_b` on the mended RTL | SIGNOFF PASS | Run clean-2 signed off `highland_a` and had `highland_b` in its ECO stage when the working session ended; its last ECO stage, sign-off and frame time, the pin match and the tops' revision match did not run (runs/clean-2.rst). |
 
 Three different attempts missed the tops' utilization:
 
