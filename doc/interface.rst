@@ -75,7 +75,8 @@ The saturation level in force at a frame's start applies to the whole
 frame. A write to the control register is in force in the core for every
 frame that starts 200 ns or more after the ``ring_clk`` edge that samples
 the write's last byte. Frames that start earlier may use either value, but
-never a mix.
+never a mix. A start word between frames is taken only under enable 1, so
+its frame always uses the level of a value with enable 1.
 
 Decoded output
 ~~~~~~~~~~~~~~
@@ -109,13 +110,14 @@ the last words of two successive frames of one decoder) and
 ``FIGURE frame_interval_cycles N`` (the mean cycles between successive
 frames' last words, over whole rounds of four frames), both in steady state.
 
-With ``dec_ready`` high, a frame's last word leaves at most 2,900 cycles
+With ``dec_ready`` high, a frame's last word leaves at most 3,126 cycles
 after the frame's last word is taken (its 224th word, or the start word
 that ends it short), whatever the input does after it. A frame is sent to
 its decoder only once 60 of its words (positions 0 to 5) have been taken or
 it has ended, so no frame waits for a later frame's input. A frame into an
-idle block whose words come one a cycle leaves 1,555 cycles after its
-start.
+idle block whose words come one a cycle leaves 1,554 cycles after its
+start, counted from the clock edge that takes its start word to the one
+that takes its last output word.
 
 Register ring
 -------------

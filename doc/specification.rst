@@ -230,17 +230,35 @@ frame's first 60 words (positions 0 to 5) are in its slot or the frame has
 ended, so a frame's input that stops after its start word never holds back
 an earlier frame.
 
-This bounds the time from the transfer of a frame's last word to its last
-word out, with ``dec_ready`` high. At that transfer the frame four before it
-in the same decoder has been read whole from its slot, since that slot has
-taken a later frame, so the decoder is at its slide 16 or later. The worst
-case is that the frame in between missed its join: the decoder then has at
-most 6 slides to end the earlier frame (slides 19 to 23 and slide 0), 24
-for the frame in between from its warm-up, and 24 for this frame, which
-joins in slide 19 because it is whole by then, and 12 cycles to its last
-word. That is 2,712 cycles. The output pipeline and the words of the
+This bounds the time from the transfer of frame n's last word to its last
+word out, with ``dec_ready`` high. Frame n's slot has opened by that
+transfer, since the framer takes no other word while a start word waits
+for its slot, and frame n-2 opened its slot, that of frame n-8, before it.
+A slot frees only once its 224th word has been read, and a word is read
+only into a free place of the load unit's 20-word ring, so by then the
+decoder has released positions 0 to 20 of frame n-8. Position 20 is loaded
+in slide 15, so at the transfer the decoder of frame n is at slide 15 of
+frame n-8 or later, and frames n-4 and n are whole.
+
+* Before slide 19 of frame n-8, frame n-4 joins in that slide and frame n
+  in slide 19 of frame n-4. From slide 15 that is 9 slides to end frame
+  n-8, 24 for frame n-4, 24 for frame n and 12 cycles to frame n's last
+  word in the next slide 0, 2,862 cycles.
+* The worst case is that slide 19 of frame n-8 started just before the
+  transfer without frame n-4. The decoder then ends frame n-8 in slides 19
+  to 23 and the next slide 0, runs frame n-4's warm-up (5 slides) and its
+  24 slides, in whose slide 19 frame n joins, and frame n's 24 slides and
+  12 cycles. That is 59 slides and 12 cycles, 2,962 cycles.
+* Any later state of the decoder, and the first frames after a reset, which
+  have no frame n-8 or n-4, leave fewer slides.
+
+The output path from the retire unit to the port takes at most 32 cycles,
+since a frame into an idle block leaves 1,554 cycles after its start word
+and spends at least 60 cycles on its first 60 words and 1,462 in its
+decoder (slides 19 to 23, its 24 slides and 12 cycles). The words of the
 three frames before it, which leave first and can end in the same cycles,
-add at most 3 x 44 words and a few stages, so the interface gives 2,900.
+add at most 3 x 44 cycles, so the interface gives 2,962 + 32 + 132 = 3,126
+cycles.
 The count assumes that no decoder waits for output credits in these
 slides. A decoder waits so only while its buffer holds a whole frame that
 cannot leave and 19 words of the next, that is while an earlier frame of
@@ -404,8 +422,9 @@ accepts a word when ``llr_valid`` and ``llr_ready`` are both high.
 
 * Between frames, a word with ``llr_start`` high opens frame n in slot
   ``n mod 6``, to be decoded by decoder ``n mod 4``, once that slot is free
-  and the decoder is enabled. The saturation level in force when the word
-  is taken is kept with it and stored with the slot. Until then
+  and the decoder is enabled. The saturation level in force in the cycle
+  before the word is taken, whose enable raised ``llr_ready``, is kept with
+  it and stored with the slot. Until then
   ``llr_ready`` is low.
 * Between frames, a word with ``llr_start`` low is accepted and dropped.
 * Within a frame, words are stored in order. The frame ends after its

@@ -59,6 +59,7 @@ module top_framer (
   logic       start_pending;
   logic       close_done;
 
+  logic [2:0] offered_level;
   logic       take;
   logic       take_start;
   logic       take_word;
@@ -80,6 +81,16 @@ module top_framer (
   logic       write_go;
   logic       pop;
 
+  // Take a start word's level from the cycle whose enable raised llr_ready, since CONTROL can change
+  // enable and level at the edge between that cycle and the transfer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offered_level <= 3'd7;
+    end else begin
+      offered_level <= saturation;
+    end
+  end
+
   // classify the word at the port
   assign take = llr_valid & llr_ready;
   assign take_start = take & llr_start;
@@ -93,7 +104,7 @@ module top_framer (
     push_entry.slot = frame_slot;
     push_entry.address = count;
     push_entry.tag = frame_tag;
-    push_entry.saturation = saturation;
+    push_entry.saturation = offered_level;
     push_entry.start = llr_start;
     push_entry.close_previous = in_frame & llr_start;
     push_entry.last = count == LAST_WORD;

@@ -15,7 +15,7 @@ module highland_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam real CONFIG_DELAY_NS = 200.0;
   localparam int IDLE_FRAME_CYCLES = 1650;
-  localparam int LAST_WORD_OUT_CYCLES = 2900;
+  localparam int LAST_WORD_OUT_CYCLES = 3126;
   localparam int PAUSE_CYCLES = 4000;
   localparam logic [15:0] CONTROL_RESET = 16'h0071;
   localparam logic [15:0] ID_VALUE = 16'h4C44;
@@ -1854,6 +1854,41 @@ module highland_tb;
     check_counters_exact("core_reset after the second reset");
 
     sweep_core_resets();
+    reset_disabled_level();
+  endtask
+
+  // Hold a start word from the first cycle after a minimum core reset while the ring side holds
+  // enable 0 and level 2, with the release moved across a ring cycle from try to try. The word is
+  // taken only under the core's reset value, so its frame must be decoded at level 7.
+  task automatic reset_disabled_level();
+    int early = 0;
+
+    ready_mode = READY_ALWAYS;
+    tx_gap_percent = 0;
+    for (int phase = 0; phase < 5; phase++) begin
+      ring_lock();
+      ring_write(8'h01, 16'h0020);
+      ring_unlock();
+      wait_traffic_done(8000, "disabled reset");
+      @(posedge ring_clk);
+      #(1.0 * phase + 0.3);
+      core_reset(CORE_RESET_CYCLES);
+      tx_queue.delete();
+      push_frame(CASE_FRAMES + (phase + seed) % LEVEL_FRAMES);
+      tx_replace_requests++;
+      core_wait(3000);
+      if (frame_is_open) begin
+        early++;
+      end
+
+      // enable again, so that the frame opens
+      ring_lock();
+      ring_write(8'h01, CONTROL_RESET);
+      ring_unlock();
+      wait_traffic_done(8000, "disabled reset");
+    end
+    check_flags("disabled reset");
+    note($sformatf("5 start words held across a core reset under enable 0, %0d taken before enable was set", early));
   endtask
 
   // Start the same five frames in the first cycle after a minimum core reset.
@@ -2531,7 +2566,68 @@ module highland_tb;
     traffic_on = 1'b0;
     wait_traffic_done(15000, "config");
     check_flags("config");
+    enable_edge_sweep();
     note($sformatf("%0d frames matched exactly one level whose result differs from another level's", distinct_frames));
+  endtask
+
+  // Offer a start word into an idle block 8 to 40 ns after the ring edge that samples a write of
+  // enable 0, one ns further each try and with another pair of levels, in three passes. A word taken
+  // before the core's copy of CONTROL changes was admitted under enable 1, so its frame must keep the
+  // level of that value. The copy changes 10 to 35 ns after the write, at a point that moves from try
+  // to try, so only some tries offer the word in the cycle of the change.
+  task automatic enable_edge_sweep();
+    int      tries = 0;
+    int      early = 0;
+    int      level = 7;
+    int      cleared;
+    realtime written;
+
+    ready_mode = READY_ALWAYS;
+    tx_gap_percent = 0;
+    ring_lock();
+    ring_write(8'h01, 16'(16 * level + 1));
+    written = last_byte_time;
+    ring_unlock();
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int delay = 8; delay <= 40; delay++) begin
+        wait_ns(written + CONFIG_DELAY_NS - $realtime);
+        cleared = (level + 1 + (tries + seed) % 7) % 8;
+
+        // clear enable, then offer the start word of a level frame
+        ring_lock();
+        ring_write(8'h01, 16'(16 * cleared));
+        written = last_byte_time;
+        ring_unlock();
+        wait_ns(written + delay - $realtime);
+        push_frame(CASE_FRAMES + (frame_number + seed) % LEVEL_FRAMES);
+        wait_ns(written + 250.0 - $realtime);
+        if (last_open_time > written) begin
+          early++;
+        end
+
+        // set enable again at another level, and let the frame in
+        level = (level + 3 + pass) % 8;
+        ring_lock();
+        ring_write(8'h01, 16'(16 * level + 1));
+        written = last_byte_time;
+        ring_unlock();
+        for (int waited = 0; tx_queue.size() != 0 || llr_valid; waited++) begin
+          if (waited >= 2000) begin
+            check_failed($sformatf("enable edge: the frame offered %0d ns after the write was not taken", delay));
+            break;
+          end
+          core_wait(1);
+        end
+        tries++;
+      end
+    end
+    wait_traffic_done(12000, "enable edge");
+    check_flags("enable edge");
+    ring_lock();
+    ring_write(8'h01, CONTROL_RESET);
+    ring_unlock();
+    note($sformatf("%0d start words offered 8 to 40 ns after a write of enable 0, %0d taken before enable was set again",
+                   tries, early));
   endtask
 
   // Wait until every opened frame has left.
@@ -2658,6 +2754,7 @@ module highland_tb;
       "core_reset": watchdog_ns = 250000.0;
       "ring": watchdog_ns = 150000.0;
       "gaps": watchdog_ns = 350000.0;
+      "config": watchdog_ns = 200000.0;
       default: watchdog_ns = 90000.0;
     endcase
     fork
