@@ -2,8 +2,9 @@
 # 7_2_eco; where its detailed route left a few violations, their nets are routed again here, in a session of its
 # own, with an obstruction on each violation's layer so that the router takes another way. The router reads
 # obstructions only when a session first routes: an obstruction made after the round's own detailed route did not
-# move the wire (scratch runs on run highland_a-last-eco-3's database). With no violation left, the database and its
-# views are taken over unchanged.
+# move the wire (scratch runs on run highland_a-last-eco-3's database). Nets with a pin over the slew limit on the
+# round's extracted wires are routed again from fresh guides in the same session. With no violation and no such pin
+# left, the database and its views are taken over unchanged.
 
 source flow/lib/load.tcl
 source flow/eco_procs.tcl
@@ -75,16 +76,18 @@ proc fault_keepout {block insts x0 y0 x1 y1 margin} {
 set source 7_2_eco
 set output 7_eco
 set faults [route_faults $build_dir/${source}_drc.rpt]
-if {[llength $faults] == 0 || [llength $faults] > 8} {
-  if {[llength $faults]} {
-    puts "Route clean-up: [llength $faults] violations, too many to route again around their places; taken over"
-  } else {
-    puts "Route clean-up: no violation left by $source; taken over"
-  }
+
+# Take the database over unchanged
+proc take_over {source output} {
+  global build_dir
   foreach suffix {odb def v spef _drc.rpt} {
     set separator [expr {$suffix eq "_drc.rpt" ? "" : "."}]
     file copy -force $build_dir/${source}${separator}${suffix} $build_dir/${output}${separator}${suffix}
   }
+}
+if {[llength $faults] > 8} {
+  puts "Route clean-up: [llength $faults] violations, too many to route again around their places; taken over"
+  take_over $source $output
   return
 }
 
@@ -92,6 +95,27 @@ load_design $build_dir/$source.odb 1
 set_flow_routing
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
 read_spef $build_dir/$source.spef
+
+# Nets with a pin over the slew limit on the extracted wires. In run clean-2, highland_b's second round left five
+# pins over it on two nets whose detailed routes went far round: 51.4 fF of wire between two buffers 44 um apart
+# (485 ps at the load) and 32.9 fF on a net whose pins lie within 8 um (340 ps).
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+  set pin [get_pins $name]
+  if {$pin eq ""} {
+    error "Route clean-up: the slew report names $name, which is not a pin"
+  }
+  dict set slew_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+}
+if {[llength $faults] == 0 && [dict size $slew_nets] == 0} {
+  puts "Route clean-up: no violation and no pin over the slew limit left by $source; taken over"
+  take_over $source $output
+  return
+}
 report_timing_summary route_clean_before
 remove_fillers
 
@@ -131,6 +155,12 @@ foreach fault $faults {
 puts "Route clean-up: [llength $faults] violations left by $source; [dict size $nets] nets routed again around\
   [llength $obstructions] obstructions"
 
+# The nets over the slew limit are routed again too, without obstructions
+puts "Route clean-up: [dict size $slew_nets] nets with pins over the slew limit routed again: [dict keys $slew_nets]"
+foreach name [dict keys $slew_nets] {
+  dict set nets $name 1
+}
+
 # New guides for those nets: their pins are connected again inside an incremental global route
 global_route -start_incremental
 foreach name [dict keys $nets] {
@@ -148,6 +178,55 @@ foreach name [dict keys $nets] {
 }
 destroy_wires [dict keys $nets]
 global_route -end_incremental -allow_congestion
+
+# A net over the slew limit is guided inside its pins' box, on every layer up to the level's top routing layer, in
+# place of the global router's guides. The global router counts the channels at the partitions' feet and edges as
+# full and sends such a net round the partitions: fresh guides took highland_b's two nets of run clean-2 the same way
+# again (highland_b's 44 um net up M7 over u_decoder3 and back, 380 um; the 8 um net up 100 um over u_decoder1),
+# while the detailed route had free tracks in the east channel (105 of 180 M5 tracks crossing y = 50 um in use).
+# The detailed router keeps the box as a strong preference and moves other nets off the tracks it takes.
+proc direct_guides {net} {
+  global max_layer
+  set tech [ord::get_db_tech]
+  set top [[$tech findLayer $max_layer] getRoutingLevel]
+  set gcell [lindex [[[ord::get_db_block] getGCellGrid] getGridX] 1]
+  set box {}
+  foreach term [$net getITerms] {
+    set bbox [$term getBBox]
+    set pin [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {$box eq ""} {
+      set box $pin
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $pin 0])}] [expr {min([lindex $box 1], [lindex $pin 1])}] \
+        [expr {max([lindex $box 2], [lindex $pin 2])}] [expr {max([lindex $box 3], [lindex $pin 3])}]]
+    }
+  }
+  if {$box eq "" || [llength [$net getBTerms]]} {
+    error "Route clean-up: net [$net getName] has no cell pin or has a port, and gets no direct guides"
+  }
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {($x0 / $gcell - 1) * $gcell}]
+  set y0 [expr {($y0 / $gcell - 1) * $gcell}]
+  set x1 [expr {($x1 / $gcell + 2) * $gcell}]
+  set y1 [expr {($y1 / $gcell + 2) * $gcell}]
+  set die [[ord::get_db_block] getDieArea]
+  set x0 [expr {max($x0, [$die xMin])}]
+  set y0 [expr {max($y0, [$die yMin])}]
+  set x1 [expr {min($x1, [$die xMax])}]
+  set y1 [expr {min($y1, [$die yMax])}]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top} continue
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  puts [format "Route clean-up: %s guided inside (%.2f, %.2f) - (%.2f, %.2f)" [$net getName] [expr {$x0 / 1000.0}] \
+    [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
+}
+foreach name [dict keys $slew_nets] {
+  direct_guides [$block findNet $name]
+}
 detailed_route_eco $build_dir/${output}_drc.rpt {-droute_end_iter 16 -drc_report_iter_step 8}
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
