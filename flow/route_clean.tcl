@@ -3,7 +3,7 @@
 # own, with an obstruction on each violation's layer so that the router takes another way. The router reads
 # obstructions only when a session first routes: an obstruction made after the round's own detailed route did not
 # move the wire (scratch runs on run highland_a-last-eco-3's database). Nets with a pin over the slew limit on the
-# round's extracted wires are routed again from fresh guides in the same session. With no violation and no such pin
+# round's extracted wires are routed again in the same session, inside their pins' box. With no violation and no such pin
 # left, the database and its views are taken over unchanged.
 
 source flow/lib/load.tcl

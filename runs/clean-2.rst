@@ -77,16 +77,20 @@ registers alone lie below the 60 ps window::
     355.3 ps  row[4].unit.lane[2].app_row[6]_reg/CLK   (the latest)
 
 Both hang on ``clknet_leaf_126_clk_regs``, a BUFx8 leaf with only these two
-registers and the tree builder's dummy load ``clkload88``. That dummy load
-is an INVx2, which the clock ECO's ``is_dummy_load`` does not take as one
-(it looks for buffers), so the net counts as a mixed net and its registers
-are delayed at their pins only where the group is early enough and their
-launches have slack; the ECO stage's log lists no stage for this net. They
-launch with 736.6 and 67.9 ps of setup slack on the routed layout, so a
-stage of about 17 ps at their pins would take the skew to about 49 ps.
-That repair changes the partition's mean clock arrival, which the top's
-tree reads, so it was not made on this run: ``highland_b`` was already
-being built on these views.
+registers and the tree builder's dummy load ``clkload88``, an INVx2. The
+clock ECO counts the net as a mixed one, so its registers form a group of
+pins (``pins:clknet_leaf_126_clk_regs``). A probe on ``6_final``, with the
+ECO stage's own measure (late arrival at SS with the flow's constraints),
+read them at 322.2 and 322.3 ps against a mean of 358.8 ps, 36.6 ps early,
+so the group wanted two stages of 17 ps; but ``row[0].unit.stage4[57]_reg``
+launched with 35.8 ps of setup slack there, and the early groups' rule
+keeps 25 ps after the stages, so it allowed none and the log lists no stage
+for the net. The ECO stage's repair and reroute then left the two registers
+45 ps before the mean, and ``stage4[57]`` launches with 67.9 ps on the
+routed layout.
+The repair changes ``decoder_b``'s timing views, which the top's floorplan
+reads, so it was not made on this run: ``highland_b`` was already being
+built on these views.
 
 Tops
 ----

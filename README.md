@@ -212,12 +212,14 @@ Known weaknesses, none of which changes a released figure:
 * The release build of run clean-1 took five passes of `make signoff` in
   one build folder; one uninterrupted pass at the release commit has not
   been run.
-* The interface's bound of 2,900 cycles from a frame's last word taken to
+* The interface's bound of 3,126 cycles from a frame's last word taken to
   its last word out is derived for decoders that do not wait for output
   credits (specification, Frames and idle); no input that makes one wait
   there was found or ruled out. The testbench checks the bound on every
   frame whose output stays ready, and its longest case, a frame behind
-  one that just missed its join, took 2,578 cycles.
+  one that just missed its join, took 2,578 cycles. Frames that end
+  short after one word, back to back, are not among the testbench's
+  cases.
 * The testbench does not cover a frame paused after some words and then
   ended short, a ring input that is high on the first edge after
   `ring_rst_n` rises and low only on the second, or the paused-input rule
