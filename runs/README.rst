@@ -63,7 +63,8 @@ decoder_a-cut-2       6616be3  sign-off        +16.5     0        +0.8    0     
 decoder_a-clean-2     53e637f  sign-off        +16.5     0        +0.8    0         0       9,270
 decoder_b-clean-2     53e637f  sign-off        +20.8     0        +4.3    0         0       9,105
 highland_a-clean-2    4fce384  sign-off        +27.4     0        +7.0    0         0       2,468
-highland_b-clean-2    4fce384  final           -77.4     -787.0   -8.9    0         -       -
+highland_b-clean-2    4fce384  sign-off, FAIL  +14.9     0        +3.9    0         0       2,476
+highland_b-clean-2rc  1d68bd4  route clean-up  +16.7     0        +3.6    -         -       2,476
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -99,4 +100,6 @@ Records:
   which also covers decoder_a-cut-2
 * :doc:`release-1`, ``signoff run --release`` at each level on the databases of run clean-1
 * :doc:`clean-2`, the rebuild of every level on the mended top RTL and the flow with the last ECO stage at every
-  level, which covers decoder_a-clean-2, decoder_b-clean-2, highland_a-clean-2 and highland_b-clean-2
+  level, which covers decoder_a-clean-2, decoder_b-clean-2, highland_a-clean-2 and highland_b-clean-2, and
+  highland_b-clean-2rc, its route clean-up run again with the nets over the slew limit guided inside their pins'
+  box (flow's own figures)

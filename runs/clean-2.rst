@@ -176,7 +176,84 @@ Hand-off check                  ``make handoff-check-a``: views agree with the
 ``decoder_a``'s hold of +0.8 ps at FF holds in the flat timing, whose worst
 hold at FF is +6.5 ps.
 
-Open at the end of the working session: highland_b was in its ECO stage,
-so its last ECO stage, sign-off, frame time on its netlists, the pin match
-of B against A, the revision match of the tops and revision B's hand-off
-check did not run.
+Revision B
+----------
+
+``highland_b``'s detailed route took 130 minutes and its ECO stage 115,
+beside the other runs. The flow's figures::
+
+    highland_b  Timing eco: setup WNS -13.4 ps, hold WNS -0.8 ps, 4 route violations
+    highland_b  Timing last_eco_1: setup WNS 16.7 ps, TNS 0.0 ps, hold WNS -5.7 ps
+    highland_b  Timing last_eco_2: setup WNS 16.7 ps, TNS 0.0 ps, hold WNS 3.6 ps
+    highland_b  Slew: 5 pins over their limit, after round 2
+    highland_b  Route clean-up: no violation left by 7_2_eco; taken over
+
+Round 1's detailed route stopped once on a pin without an access point
+(DRT-1231) and went on in a session of its own. ``signoff run --record
+signoff/highland_b.toml`` at commit 66a1ec7 read **SIGNOFF FAIL**: 28
+checks passed and ``electrical`` failed on the slew limit of 320 ps::
+
+    SS  wire2143/A   485.4 ps     _12463_/A2  340.3 ps     _12457_/A1  339.7 ps
+        _12407_/A, _12425_/A      (on the same net as _12463_)
+    TT, FF  wire2143/A            about 474 ps
+
+The five pins lie on two nets whose detailed routes went far round. The
+first, ``net5169`` from ``wire5174`` (a BUFx12 at 548.7, 41.3 um) to
+``wire2143`` (a BUFx6f at 550.1, 85.05 um), both in the east channel,
+carried 51.4 fF: its wire went south to the die's edge, west to x = 514.7
+um, up M7 over ``u_decoder3`` to the die's north edge and back down M5, about
+380 um. The second, ``_09356_`` from an OR4x2 at (292.0, 5.4 um) to five
+loads within 8 um in the south strip, went up M7 over ``u_decoder1`` to
+y = 103.7 um and back down M3 (32.9 fF). The global router's guides take
+those ways whenever the nets are routed again from fresh guides (a probe
+on the routed database), since it counts the east channel and the strip
+at the partitions' feet as full, while the detailed route left free
+tracks there: 105 of 180 M5 tracks crossing the east channel at
+y = 50 um were in use.
+
+The route clean-up of commit 1d68bd4 routes such nets again inside their
+pins' box, on every signal layer, in place of the global router's guides.
+On this database::
+
+    Route clean-up: 2 nets with pins over the slew limit routed again: net5169 _09356_
+    Route clean-up: net5169 guided inside (548.34, 40.47) - (551.19, 86.07)
+    Route clean-up: _09356_ guided inside (291.27, 4.56) - (300.39, 7.41)
+    Routing: 0 violations left, see build/highland_b/7_eco_drc.rpt
+    Timing route_clean: setup WNS 16.7 ps, TNS 0.0 ps, hold WNS 3.6 ps
+    Slew: 0 pins over their limit, after the route clean-up
+
+The two nets came out 50.9 and 11.0 um long. Sign-off was not run again
+on this database, since the framer's level mend of commit e17573d changes
+the top's RTL and both tops are built again on it (run clean-3).
+
+The project's scripts on the failed database, before the route clean-up,
+whose netlist it leaves as it was:
+
+==============================  ==================================================
+Script                          Outcome
+==============================  ==================================================
+Utilization (own script)        47.6% against 54%, fails (the listed miss)
+SLVT share                      4.1%, pass
+Top's clock tree                pass: register skew 41.0 ps (SS), 48.8 ps (FF);
+                                partitions -19.6 to +0.8 ps from the top's
+                                registers at SS, -5.9 to +24.7 ps at FF; ring
+                                clock skew 25.4 ps (SS), 15.6 ps (FF)
+Flat timing, func               setup +15.8 ps, hold +13.3 ps (SS), +3.9 ps (FF)
+Flat timing, shift              setup +453.9 ps, hold +32.9 ps (SS), +3.9 ps (FF)
+Pin match against revision A    pass: 160 partition pins; the top's 67 west, 63
+                                south and 83 east pins, and the 4 flags on the
+                                north edge
+Revision match of the tops      10,479 of 10,479 points proven; 44 registers
+                                differ only in drive strength or Vt
+Frame time on the final         ``make frame-time-b``: ``decode_cycles`` 1,200,
+netlists                        ``frame_interval_cycles`` 300, BENCH PASS
+Hand-off check                  not run
+==============================  ==================================================
+
+Outcome: both partitions and ``highland_a`` signed off on the RTL of
+4fce384; ``highland_b`` failed on five slew pins, which the route clean-up
+of 1d68bd4 removes in the flow's own figures. ``decoder_b``'s register
+skew stays a miss at 65.3 ps. Release runs (``signoff run --release``, each
+with its own output folder) at commit 66a1ec7 read **SIGNOFF PASS** at
+``decoder_a``, ``decoder_b`` and ``highland_a``; none was run at
+``highland_b``.
