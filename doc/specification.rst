@@ -244,21 +244,23 @@ frame n-8 or later, and frames n-4 and n are whole.
   in slide 19 of frame n-4. From slide 15 that is 9 slides to end frame
   n-8, 24 for frame n-4, 24 for frame n and 12 cycles to frame n's last
   word in the next slide 0, 2,862 cycles.
-* The worst case is that slide 19 of frame n-8 started just before the
-  transfer without frame n-4. The decoder then ends frame n-8 in slides 19
+* The worst case is that slide 19 of frame n-8 starts without frame n-4,
+  whose position 0 is not yet held. That can happen up to the input path's
+  latency after the transfer. The decoder then ends frame n-8 in slides 19
   to 23 and the next slide 0, runs frame n-4's warm-up (5 slides) and its
   24 slides, in whose slide 19 frame n joins, and frame n's 24 slides and
-  12 cycles. That is 59 slides and 12 cycles, 2,962 cycles.
+  12 cycles. That is 59 slides and 12 cycles, 2,962 cycles from slide 19.
 * Any later state of the decoder, and the first frames after a reset, which
   have no frame n-8 or n-4, leave fewer slides.
 
-The output path from the retire unit to the port takes at most 32 cycles,
-since a frame into an idle block leaves 1,554 cycles after its start word
-and spends at least 60 cycles on its first 60 words and 1,462 in its
-decoder (slides 19 to 23, its 24 slides and 12 cycles). The words of the
-three frames before it, which leave first and can end in the same cycles,
-add at most 3 x 44 cycles, so the interface gives 2,962 + 32 + 132 = 3,126
-cycles.
+The input path, from a frame's 60th word or its end to its position 0
+held, and the output path, from the retire unit to the port, take at most
+32 cycles together, since a frame into an idle block leaves 1,554 cycles
+after its start word and spends 60 cycles on its first 60 words and 1,462
+in its decoder (slides 19 to 23, its 24 slides and 12 cycles). The words
+of the three frames before it, which leave first and can end in the same
+cycles, add at most 3 x 44 cycles, so the interface gives
+2,962 + 32 + 132 = 3,126 cycles.
 The count assumes that no decoder waits for output credits in these
 slides. A decoder waits so only while its buffer holds a whole frame that
 cannot leave and 19 words of the next, that is while an earlier frame of
