@@ -65,6 +65,8 @@ decoder_b-clean-2     53e637f  sign-off        +20.8     0        +4.3    0     
 highland_a-clean-2    4fce384  sign-off        +27.4     0        +7.0    0         0       2,468
 highland_b-clean-2    4fce384  sign-off, FAIL  +14.9     0        +3.9    0         0       2,476
 highland_b-clean-2rc  1d68bd4  route clean-up  +16.7     0        +3.6    -         -       2,476
+highland_a-clean-3    e17573d  sign-off        +15.7     0        +6.2    0         0       2,464
+highland_b-clean-3    e17573d  final           -54.6     -268.1   +5.9    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -103,3 +105,5 @@ Records:
   level, which covers decoder_a-clean-2, decoder_b-clean-2, highland_a-clean-2 and highland_b-clean-2, and
   highland_b-clean-2rc, its route clean-up run again with the nets over the slew limit guided inside their pins'
   box (flow's own figures)
+* :doc:`clean-3`, both tops built again on the framer's level mend, which covers highland_a-clean-3 and
+  highland_b-clean-3

@@ -16,43 +16,48 @@ level `highland`, in two outlines (revisions A and B).
 
 ## Status
 
-Release 1.0 (below) has three defects at its ports, which the top's RTL
-of commit 4fce384 mends (see RTL freeze): a frame whose input paused after
-its position 0 held back the complete frames before it for as long as the
-pause lasted, a ring reset inside a gapless packet stream put this lane and
-the lanes after it out of step, and a frame whose start word ended the
-frame before it short took the saturation level in force when its slot
-freed. The mended design is being rebuilt in run clean-2 with the flow of
-commit 53e637f, which ends every level on the last ECO stage's two rounds
-on the extracted layout and cuts revision B's partition two rows less
-(runs/clean-2.rst). **The mended RTL is not signed off yet**: both
-partitions and `highland_a` read SIGNOFF PASS, and `highland_b` was in its
-ECO stage when the working session ended, so revision B's top, its frame
-time, the pin match and the tops' revision match are still open. The table
-under Release 1.0 gives the released figures of run clean-1, on the RTL
-before the mends.
+Release 1.0 (below) has four defects at its ports, which the top's RTL of
+commit e17573d mends (see RTL freeze): a frame whose input paused after
+its position 0 held back the complete frames before it, a ring reset
+inside a gapless packet stream put this lane and the lanes after it out of
+step, a frame whose start word ended the frame before it short took the
+saturation level in force when its slot freed, and a start word taken in
+the cycle in which a write that clears enable reached the core took that
+write's level. Run clean-3 builds both tops again on that RTL with the
+flow of commit 1d68bd4 (runs/clean-3.rst). The partitions keep run
+clean-2's layouts, since neither their RTL nor their flow changed, and
+were signed off again because their bench runs through the top's RTL.
+**The mended RTL is not signed off at revision B yet**: `highland_b` was
+in its ECO stage when the machine that ran it was replaced, and the build
+folder was lost with it, so its sign-off, frame time, the pin match, the
+tops' revision match and both tops' hand-off checks are still open. Run
+clean-4 builds all four levels again from an empty build folder on the
+same RTL and flow. The table under Release 1.0 gives the released figures of run
+clean-1, on the RTL before the mends.
 
-| Target | Specification | Run clean-2 (flow of 53e637f on the RTL of 4fce384; partitions signed off at 47c89e1, `highland_a` at d1aa763) |
+| Target | Specification | Run clean-3 (RTL of e17573d, flow of 1d68bd4; partitions from run clean-2) |
 |---|---|---|
-| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (DRC on 228 of 1,140 windows); setup +27.4 ps at SS, hold +7.0 ps at FF |
-| Sign-off, `highland_b` | SIGNOFF PASS | not run: the top was in its ECO stage (flow setup -77.4 ps at the final stage) |
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 4e4d1b3 |
+| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 4e4d1b3 |
+| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (DRC on 228 of 1,140 windows), at ed0009d; setup +15.7 ps at SS, +151.0 ps at TT, +208.6 ps at FF; hold +20.6, +11.9 and +6.2 ps |
+| Sign-off, `highland_b` | SIGNOFF PASS | not run: the top was in its ECO stage (flow setup -54.6 ps at the final stage) |
+| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps (FF); `decoder_b` setup +20.8 ps, hold +4.3 ps (FF); `highland_a` setup +15.7 ps (SS), hold +6.2 ps (FF) |
+| Frame time and interval (bench, through the top's RTL) | 1,200 and 300 cycles | 1,200 and 300 |
 | Frame time and interval on revision A's final netlists (`make frame-time-a`) | 1,200 and 300 cycles | 1,200 and 300 |
-| Flat timing across the hierarchy, revision A (own script) | slack at least 0 | func setup +18.1 ps, hold +14.4 ps (SS), +6.5 ps (FF); shift hold +25.4 ps (SS), +7.0 ps (FF) |
-| Top's clock tree against the partitions, revision A (own script) | within 30 ps | register skew 36.6 ps (SS), 49.0 ps (FF); partitions -17.9 to +3.2 ps at SS, +2.5 to +17.1 ps at FF |
-| Scan chains, revision A (own flush simulation) | every chain shifts | `decoder_a` 4 chains of 2,362 flops; `highland_a` 20 chains, 40,813 flops |
+| Flat timing across the hierarchy, revision A (own script) | slack at least 0 | func setup +9.5 ps, hold +14.4 ps (SS), +6.2 ps (FF); shift setup +456.1 ps, hold +22.5 ps (SS), +6.2 ps (FF) |
+| Top's clock tree against the partitions, revision A (own script) | within 30 ps | register skew 50.6 ps (SS), 38.0 ps (FF); partitions -3.9 to +18.6 ps at SS; at FF +12.2 to **+33.3 ps** (`u_decoder3`), a miss |
+| Scan chains, revision A (own flush simulation) | every chain shifts | `highland_a` 20 chains, 40,816 flops with the partitions |
 | Utilization, `highland_a` (own script) | 50% | **45.0%**, the listed miss |
-| Hand-off views, revision A (`make handoff-check-a`) | agree with the layout | pass |
-| `decoder_b` against `decoder_a` (`make revision-match-decoder`) | equivalent | 29,589 of 29,589 points proven |
-| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 50 of 247 windows) |
-| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (DRC on 45 of 221 windows) |
-| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps (FF); `decoder_b` setup +20.8 ps, hold +4.3 ps (FF) |
-| Frame time and frame interval (bench, through the top's RTL) | 1,200 and 300 cycles | 1,200 and 300 |
-| Utilization (own script) | 51% in A, 55% in B | 51.8% and 54.9%, both within the 1 point of tolerance |
-| Register clock skew (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS), 32.6 ps (FF); `decoder_b` **65.3 ps** (SS), a miss, and 45.7 ps (FF) |
-| Die area | 22,620 and 21,110 um2 at most | 22,339 and 20,776 um2 |
-| SLVT share | at most 32% | 0.3% in both |
-| Static IR drop, partition share | at most 0.4% | 0.27% in both |
-| Mutants, coverage | as the command requires | 29 of 30 and 20 of 20 in both; lines 99.8%, branches 99.4% |
+| SLVT share, `highland_a` | at most 32% | 4.0% |
+| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS); `decoder_b` **65.3 ps** (SS), a miss (run clean-2) |
+| Utilization, partitions (own script) | 51% in A, 55% in B | 51.8% and 54.9% (run clean-2) |
+
+Run clean-2 built every level on the RTL of commit 4fce384. Its
+`highland_b` failed sign-off on five pins over the slew limit, on two nets
+that the global router sent round the partitions (runs/clean-2.rst); the
+route clean-up of commit 1d68bd4 routes such nets again inside their pins'
+box, and took that database to 0 pins over the limit in the flow's own
+figures.
 
 ## Release 1.0
 
@@ -147,9 +152,10 @@ Each miss below stands in `signoff/pending` with its figure, but the last, which
 
 | Miss | Best figure | Cause |
 |---|---|---|
-| Utilization of both tops (own script) | 44.9% in A and 47.4% in B against 50% and 54% (run clean-1, 1a40349) | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Register clock skew of `decoder_b` (own script) | 65.3 ps at SS against 60 ps (run clean-2, 53e637f); 57.0 ps in release 1.0 | Two registers on one leaf net arrive 16 ps before all others. The leaf's dummy load is an INVx2, which the clock ECO does not take as a dummy load, so it would delay them only at their pins, and its log shows no stage there. A stage of about 17 ps at their pins (they launch with 67.9 and 736.6 ps of setup slack) would give about 49 ps; it changes the partition's mean clock arrival, so `highland_b` must then be built again. |
-| `highland_b` on the mended RTL | SIGNOFF PASS | Run clean-2 signed off `highland_a` and had `highland_b` in its ECO stage when the working session ended; its last ECO stage, sign-off and frame time, the pin match and the tops' revision match did not run (runs/clean-2.rst). |
+| Utilization of both tops (own script) | 45.0% in A (run clean-3, e17573d) and 47.6% in B (run clean-2, 4fce384) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
+| Register clock skew of `decoder_b` (own script) | 65.3 ps at SS against 60 ps (run clean-2, 53e637f); 57.0 ps in release 1.0 | Two registers on one leaf net arrive 16 ps before all others. On the final-stage database the ECO stage read them 36.6 ps before the mean and wanted two delay stages of 17 ps at their pins, but one of them launched with 35.8 ps of setup slack, which does not cover the stage rule's 25 ps margin plus one stage, so it gave none (runs/clean-2.rst). On the routed layout that register launches with 67.9 ps. A rule that judges the group by its distance from the latest register, with a smaller margin, would allow one stage; it changes the partition's views, so `highland_b` must then be built again. |
+| Top's clock tree against the partitions, `highland_a` (own script) | `u_decoder3`'s registers +33.3 ps from the top's at FF against 30 ps (+18.6 ps at SS passes; run clean-3, e17573d) | The ECO stage's clock balance left `u_decoder3`'s clock pin at 249.2 ps against its target of 232.9 ps at SS, since it takes a pad off a line only when the line is more than half its 35 ps step late, and that line kept its one pad. Run clean-2's layout of the same floorplan gave +2.5 to +17.1 ps at FF. |
+| `highland_b` on the mended RTL | SIGNOFF PASS | Run clean-3 was in `highland_b`'s ECO stage when its machine was replaced and the build folder lost; its last ECO stage, sign-off and frame time, the pin match, the tops' revision match and its hand-off check did not run (runs/clean-3.rst). Run clean-4 builds every level again. |
 
 Three different attempts missed the tops' utilization:
 
@@ -281,9 +287,12 @@ a testbench check that fails on the RTL before it (tests/bench/README.rst):
   takes no byte after a ring reset until `ring_in_valid` has been low, so
   that a packet stream that runs on through the reset is taken up again at
   a packet boundary.
-* Saturation level of a frame (`rtl/top_framer.sv`). The level is sampled
-  when the start word is taken, also for a start word that ends a frame
-  short and opens its slot later.
+* Saturation level of a frame (`rtl/top_framer.sv`). The level is the one
+  in force in the cycle before the start word is taken, the cycle whose
+  enable raised `llr_ready`, also for a start word that ends a frame short
+  and opens its slot later. Commit 4fce384 sampled it with the start word,
+  and commit e17573d moved it one cycle earlier, since a write that clears
+  enable could change the level in the very cycle of the transfer.
 
 ## Using the repository
 
