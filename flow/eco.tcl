@@ -43,6 +43,11 @@ set stage_ps 17.0
 set early_ps 20.0
 set launch_margin_ps 25.0
 set stage_limit 3
+# A group so early that it alone sets the register skew gets stages against the latest register instead, with a
+# smaller launch margin: in decoder_b two registers on one leaf arrived 65 ps before the latest, one of them
+# launching with 35.8 ps of setup slack, and the mean rule above gave them none
+set skew_goal_ps 50.0
+set skew_margin_ps 5.0
 
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -119,24 +124,39 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / $register_count}]
 puts [format "Clock ECO: %d registers in %d groups, mean arrival %.1f ps at SS" $register_count [dict size $groups] $mean]
 
 # Choose the delay stages of each early group, held back where its launches lack setup slack
+set latest [tcl::mathfunc::max {*}$arrivals]
 set stages {}
 dict for {name entries} $groups {
   set sum 0.0
   set slack inf
+  set earliest inf
   foreach entry $entries {
     lassign $entry arrival launch
     set sum [expr {$sum + $arrival}]
     set slack [expr {min($slack, $launch)}]
+    set earliest [expr {min($earliest, $arrival)}]
   }
   set group_mean [expr {$sum / [llength $entries]}]
-  if {$mean - $group_mean < $early_ps} continue
-  set wanted [expr {round(($mean - $group_mean) / $stage_ps)}]
-  set allowed [expr {$slack == inf ? $stage_limit : int(floor(($slack - $launch_margin_ps) / $stage_ps))}]
-  set count [expr {max(0, min($wanted, $allowed, $stage_limit))}]
+  set count 0
+  if {$mean - $group_mean >= $early_ps} {
+    set wanted [expr {round(($mean - $group_mean) / $stage_ps)}]
+    set allowed [expr {$slack == inf ? $stage_limit : int(floor(($slack - $launch_margin_ps) / $stage_ps))}]
+    set count [expr {max(0, min($wanted, $allowed, $stage_limit))}]
+  }
+  set rule mean
+  if {$latest - $earliest > $skew_goal_ps} {
+    set wanted [expr {int(ceil(($latest - $earliest - $skew_goal_ps) / $stage_ps))}]
+    set allowed [expr {$slack == inf ? $stage_limit : int(floor(($slack - $skew_margin_ps) / $stage_ps))}]
+    set skew_count [expr {max(0, min($wanted, $allowed, $stage_limit))}]
+    if {$skew_count > $count} {
+      set count $skew_count
+      set rule [format "skew, earliest %.1f ps before the latest" [expr {$latest - $earliest}]]
+    }
+  }
   if {!$count} continue
   dict set stages $name $count
-  puts [format "  %s: %d registers at %.1f ps, launch slack %.1f ps, %d stages" $name [llength $entries] $group_mean \
-    $slack $count]
+  puts [format "  %s: %d registers at %.1f ps, launch slack %.1f ps, %d stages (%s rule)" $name [llength $entries] \
+    $group_mean $slack $count $rule]
 }
 
 # Insert the stages at each group's driver, which leaves the group's own wire as it is, or ahead of a group of pins
