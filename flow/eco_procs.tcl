@@ -122,12 +122,54 @@ proc extract_routed {name} {
   read_spef $build_dir/$name.spef
 }
 
-# Record the registers' mean clock arrival at each corner, which the parent's tree balances against
+# Late latency in ps of a clock's rising edge at a pin at each corner, from the clock's source, as the clock tree check
+# counts it: {corner ps}
+proc corner_late_latencies {pin clock_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name] || $name ne $clock_name} continue
+    set time [sta::time_sta_ui [expr {[$path arrival] - [[$path start_path] arrival]}]]
+    if {![dict exists $found $corner] || $time > [dict get $found $corner]} { dict set found $corner $time }
+  }
+  $paths finish
+  if {![dict size $found]} { error "[get_full_name $pin] has no propagated arrival of $clock_name" }
+  return $found
+}
+
+# Mean late latency of a clock at the level's own registers at each corner, hardened blocks and SRAMs left out
+proc register_late_means {clock_name} {
+  set sums {}
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    dict for {corner time} [corner_late_latencies $pin $clock_name] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+    incr count
+  }
+  return [dict map {corner total} $sums {expr {$total / $count}}]
+}
+
+# Record the registers' mean clock arrival at each corner, which the parent's tree balances against, and as
+# slow_late and fast_late their mean late latency from the clock port's loads, which leaves out the port's driving
+# cell as the parent's clock tree check does
 proc write_clock_latency {} {
   global build_dir
+  set means [register_late_means clk]
+  set loads [lmap iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+  }]
   set latency_file [open $build_dir/clock_latency.txt w]
   foreach corner {slow fast} {
     puts $latency_file "$corner [mean_clock_arrival clk $corner]"
+  }
+  foreach corner {slow fast} {
+    set port_delay [expr {[tcl::mathop::+ {*}[lmap pin $loads {dict get [corner_late_latencies $pin clk] $corner}]] / [llength $loads]}]
+    puts $latency_file "${corner}_late [expr {[dict get $means $corner] - $port_delay}]"
   }
   close $latency_file
 }
