@@ -186,6 +186,11 @@ dict for {name count} $stages {
 }
 puts "Clock ECO: $inserted buffers on [dict size $stages] groups"
 
+# A level with hardened blocks balances their clock lines against its registers as the clock ECO left them
+if {[llength [info procs balance_partition_lines]]} {
+  balance_partition_lines
+}
+
 # Repair slew, setup and hold with the fillers out of the way
 remove_fillers
 repair_design -slew_margin 15 -cap_margin 15
