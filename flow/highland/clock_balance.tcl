@@ -118,8 +118,9 @@ proc late_register_mean {} {
 # Delay or advance the register tree so that the slowest partition line, without its pads, leaves room to reach its
 # partition early enough
 set latency_file [open $partition_dir/clock_latency.txt]
-set partition_latency [dict get [read $latency_file] slow]
+set partition_latencies [read $latency_file]
 close $latency_file
+set partition_latency [dict get $partition_latencies slow]
 set partition_pins [lmap inst [instances_of decoder] {$inst findITerm clk}]
 set line_floor [tcl::mathfunc::max {*}[lmap iterm $partition_pins {
   expr {[late_arrival $iterm] - [pad_chain_delay $iterm clk_pad_[[$iterm getInst] getName]]}
@@ -132,13 +133,37 @@ set register_arrival [late_register_mean]
 puts [format "Clock balance: registers at %.1f ps (target %.1f ps, slowest line %.1f ps, partition latency %.1f ps)" \
   $register_arrival $register_target $line_floor $partition_latency]
 
-# Pad or unpad each line so that its partition's registers are clocked with the top's
-set line_target [expr {$register_arrival - $partition_latency}]
-set line_entries [lmap iterm $partition_pins {
-  list $iterm [list late_arrival $iterm] $line_target clk_pad_[[$iterm getInst] getName] {*}[driver_place $iterm]
-}]
-repad_clock_arrivals $line_entries $pad_buffer 35.0
-foreach iterm $partition_pins {
-  puts [format "Clock balance: %s clock pin at %.1f ps (target %.1f ps)" [[$iterm getInst] getName] \
-    [late_arrival $iterm] $line_target]
+# Pad or unpad each line so that its partition's registers are clocked with the top's at SS and FF alike, once the
+# clock ECO has set the top's registers (the ECO stage calls this). The measure is the offset that the clock tree check
+# reads, the pin's late latency plus the partition's mean late latency less the top's registers', averaged over the
+# two corners: balanced at SS alone, with a step of 35 ps, a line that kept its pad 16.3 ps late came out 33.3 ps late
+# at FF (run clean-3, u_decoder3).
+set partition_late [dict create slow [dict get $partition_latencies slow_late] fast [dict get $partition_latencies fast_late]]
+
+proc partition_offsets {iterm} {
+  global partition_late
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set pin_latencies [corner_late_latencies $pin clk]
+  set top_means [register_late_means clk]
+  return [dict map {corner late} $partition_late {
+    expr {[dict get $pin_latencies $corner] + $late - [dict get $top_means $corner]}
+  }]
+}
+
+proc partition_offset {iterm} {
+  set offsets [partition_offsets $iterm]
+  return [expr {([dict get $offsets slow] + [dict get $offsets fast]) / 2}]
+}
+
+proc balance_partition_lines {} {
+  global partition_pins pad_buffer
+  set line_entries [lmap iterm $partition_pins {
+    list $iterm [list partition_offset $iterm] 0.0 clk_pad_[[$iterm getInst] getName] {*}[driver_place $iterm]
+  }]
+  repad_clock_arrivals $line_entries $pad_buffer 28.0
+  foreach iterm $partition_pins {
+    set offsets [partition_offsets $iterm]
+    puts [format "Clock balance: %s clock pin at %.1f ps, registers %+.1f ps (SS) and %+.1f ps (FF) from the top's" \
+      [[$iterm getInst] getName] [late_arrival $iterm] [dict get $offsets slow] [dict get $offsets fast]]
+  }
 }
