@@ -114,6 +114,7 @@ proc next_drive {master} {
 proc upsize_slow_drivers {margin} {
   set limit [expr {[sta::max_slew_check_limit] * (1.0 - $margin / 100.0)}]
   set resized 0
+  set saturated {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
@@ -129,13 +130,35 @@ proc upsize_slow_drivers {margin} {
       }
       if {$worst <= $limit} continue
       set bigger [next_drive $master]
-      if {$bigger eq ""} continue
+      if {$bigger eq ""} {
+        lappend saturated $net
+        break
+      }
       $inst swapMaster $bigger
       incr resized
       break
     }
   }
   puts [format "Last ECO: %d drivers sized up, whose nets reached over %.0f ps on the extracted wires" $resized $limit]
+
+  # A driver that has no larger size gets its loads split in two halves of neighbours, each behind a buffer at its
+  # centre: in decoder_b a BUFx24 driving 73 loads read 308.7 ps at SS on the extracted wires, and sign-off read 340 ps
+  # at FF against the limit of 320 ps (run clean-4)
+  set index 0
+  foreach net $saturated {
+    set located {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [[$term getInst] getLocation] x y
+      lappend located [list [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] $x $y]
+    }
+    if {[llength $located] < 2} continue
+    set name [$net getName]
+    tree_stage $name $located [expr {([llength $located] + 1) / 2}] BUFx12f_ASAP7_75t_L \
+      slew_split_$::env(ECO_ROUND)_$index
+    puts "Last ECO: $name drove [llength $located] loads from a driver of the largest size; split behind two buffers"
+    incr index
+  }
 }
 
 # Take up the nets of the cells whose pins the detailed router found without an access point (DRT-1231), inside an
