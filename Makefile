@@ -76,8 +76,8 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(2)/1_synth.v
 	cmp -s $$< $$@ || cp $$< $$@
 endef
 
-# Stages of one level: $(1) level, $(2) block, $(3) more floorplan inputs, $(4) views of hardened blocks,
-# $(5) their LEFs, $(6) their GDS. Every level ends on the last ECO stage's two rounds of repair on the ECO stage's
+# Stages of one level: $(1) level, $(2) block, $(3) more floorplan inputs, $(4) views of hardened blocks, which
+# every stage reads and so records among its inputs, $(5) their LEFs, $(6) their GDS. Every level ends on the last ECO stage's two rounds of repair on the ECO stage's
 # extracted layout and a route clean-up of the few violations that they leave; 7_eco is the sign-off database.
 define level_rules
 $(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(3) $(4) flow/floorplan.tcl $(FLOW_LIB) \
@@ -87,21 +87,21 @@ $(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(3) $(4) flow/floorpl
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
 	$$(call run_stage,$(1),floorplan,$(2))
 
-$(BUILD)/$(1)/3_place.inputs: $(BUILD)/$(1)/2_floorplan.odb flow/place.tcl $(FLOW_LIB) \
+$(BUILD)/$(1)/3_place.inputs: $(BUILD)/$(1)/2_floorplan.odb flow/place.tcl $(4) $(FLOW_LIB) \
   $$(wildcard flow/$(2)/*.tcl) $$(wildcard constraints/$(2)*.sdc) FORCE
 	$$(call record_inputs,)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.inputs
 	$$(call run_stage,$(1),place,$(2))
 
-$(call odb_stage,$(1),$(2),4_cts,cts,3_place.odb)
-$(call odb_stage,$(1),$(2),5_1_grt,groute,4_cts.odb)
-$(call odb_stage,$(1),$(2),5_2_route,droute,5_1_grt.odb)
-$(call odb_stage,$(1),$(2),6_final,final,5_2_route.odb)
-$(call odb_stage,$(1),$(2),6_eco,eco,6_final.odb,flow/eco_procs.tcl,ECO_OUTPUT=6_eco)
-$(call odb_stage,$(1),$(2),7_1_eco,last_eco,6_eco.odb,flow/eco_procs.tcl,ECO_ROUND=1,last_eco_1)
-$(call odb_stage,$(1),$(2),7_2_eco,last_eco,7_1_eco.odb,flow/eco_procs.tcl,ECO_ROUND=2,last_eco_2)
-$(call odb_stage,$(1),$(2),7_eco,route_clean,7_2_eco.odb,flow/eco_procs.tcl,,route_clean)
+$(call odb_stage,$(1),$(2),4_cts,cts,3_place.odb,$(4))
+$(call odb_stage,$(1),$(2),5_1_grt,groute,4_cts.odb,$(4))
+$(call odb_stage,$(1),$(2),5_2_route,droute,5_1_grt.odb,$(4))
+$(call odb_stage,$(1),$(2),6_final,final,5_2_route.odb,$(4))
+$(call odb_stage,$(1),$(2),6_eco,eco,6_final.odb,flow/eco_procs.tcl $(4),ECO_OUTPUT=6_eco)
+$(call odb_stage,$(1),$(2),7_1_eco,last_eco,6_eco.odb,flow/eco_procs.tcl $(4),ECO_ROUND=1,last_eco_1)
+$(call odb_stage,$(1),$(2),7_2_eco,last_eco,7_1_eco.odb,flow/eco_procs.tcl $(4),ECO_ROUND=2,last_eco_2)
+$(call odb_stage,$(1),$(2),7_eco,route_clean,7_2_eco.odb,flow/eco_procs.tcl $(4),,route_clean)
 
 # Stream the repaired layout out with the cells' layouts; the SRAM models have none
 $(BUILD)/$(1)/7_eco.gds: $(BUILD)/$(1)/7_eco.odb
