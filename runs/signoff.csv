@@ -15,33 +15,33 @@ decoder_a,timed_endpoints,39206
 decoder_a,wire_length_um,434566
 decoder_b,bench_decode_cycles,1200
 decoder_b,bench_frame_interval_cycles,300
-decoder_b,cell_area_um2,9104.57
+decoder_b,cell_area_um2,9109.85
 decoder_b,core_area_um2,20150.7
 decoder_b,die_area_um2,20776.5
 decoder_b,excepted_endpoints,0
 decoder_b,exceptions,1
-decoder_b,hold_slack_ns,0.004264
+decoder_b,hold_slack_ns,0.003945
 decoder_b,period_ns,1
-decoder_b,power_mw,99.6097
-decoder_b,setup_slack_ns,0.020811
+decoder_b,power_mw,99.6219
+decoder_b,setup_slack_ns,0.007997
 decoder_b,synth_cells,60551
 decoder_b,timed_endpoints,39206
-decoder_b,wire_length_um,415517
+decoder_b,wire_length_um,416022
 highland_a,bench_decode_cycles,1200
 highland_a,bench_frame_interval_cycles,300
-highland_a,cell_area_um2,2463.93
+highland_a,cell_area_um2,2461.77
 highland_a,core_area_um2,106287
 highland_a,die_area_um2,107917
 highland_a,excepted_endpoints,616
 highland_a,exceptions,7
-highland_a,hold_slack_ns,0.006187
+highland_a,hold_slack_ns,0.003951
 highland_a,max_delays_ns,1
 highland_a,period_ns,1
-highland_a,power_mw,476.098
-highland_a,setup_slack_ns,0.015727
+highland_a,power_mw,476.095
+highland_a,setup_slack_ns,-0.003011
 highland_a,synth_cells,11346
 highland_a,timed_endpoints,14432
-highland_a,wire_length_um,388676
+highland_a,wire_length_um,388144
 highland_b,bench_decode_cycles,1200
 highland_b,bench_frame_interval_cycles,300
 highland_b,cell_area_um2,2422.96

@@ -23,41 +23,47 @@ inside a gapless packet stream put this lane and the lanes after it out of
 step, a frame whose start word ended the frame before it short took the
 saturation level in force when its slot freed, and a start word taken in
 the cycle in which a write that clears enable reached the core took that
-write's level. Run clean-3 builds both tops again on that RTL with the
-flow of commit 1d68bd4 (runs/clean-3.rst). The partitions keep run
-clean-2's layouts, since neither their RTL nor their flow changed, and
-were signed off again because their bench runs through the top's RTL.
-**The mended RTL is not signed off at revision B yet**: `highland_b` was
-in its ECO stage when the machine that ran it was replaced, and the build
-folder was lost with it, so its sign-off, frame time, the pin match, the
-tops' revision match and both tops' hand-off checks are still open. Run
-clean-4 builds all four levels again from an empty build folder on the
-same RTL and flow. The table under Release 1.0 gives the released figures of run
+write's level. Run clean-3 lost its build folder with its machine, and run
+clean-4 builds every level again on that RTL from an empty build folder
+(runs/clean-4.rst), with three flow changes that run clean-3's misses
+called for: a clock ECO rule for a register group that sets the skew
+(d499cf0), the top's partition clock lines balanced at SS and FF together
+after the clock ECO (80d6e82, 5e8d7a2, 2c30236), and, after its
+`decoder_b` failed sign-off on one net over the slew limit at FF, a last
+ECO rule that splits the loads of a driver of the largest size (4368066).
+
+**The mended RTL is not signed off.** `decoder_a` reads SIGNOFF PASS.
+`highland_a` reads SIGNOFF FAIL on one input-port path 3.0 ps short at SS
+(`llr_valid` to `llr_ready_reg`), which the flow read at +10.4 ps.
+`decoder_b` was built again with the new rule and its sign-off was
+running, and `highland_b` was being built again from its placement, when
+the working session ended; revision B's sign-off, frame time, the pin
+match, the tops' revision match and both tops' hand-off checks are still
+open. The table under Release 1.0 gives the released figures of run
 clean-1, on the RTL before the mends.
 
-| Target | Specification | Run clean-3 (RTL of e17573d, flow of 1d68bd4; partitions from run clean-2) |
+| Target | Specification | Run clean-4 (RTL of e17573d; flow of 2c30236, `decoder_b` of 4368066) |
 |---|---|---|
-| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 4e4d1b3 |
-| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 4e4d1b3 |
-| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (DRC on 228 of 1,140 windows), at ed0009d; setup +15.7 ps at SS, +151.0 ps at TT, +208.6 ps at FF; hold +20.6, +11.9 and +6.2 ps |
-| Sign-off, `highland_b` | SIGNOFF PASS | not run: the top was in its ECO stage (flow setup -54.6 ps at the final stage) |
-| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps (FF); `decoder_b` setup +20.8 ps, hold +4.3 ps (FF); `highland_a` setup +15.7 ps (SS), hold +6.2 ps (FF) |
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 2c30236; figures equal run clean-2's |
+| Sign-off, `decoder_b` | SIGNOFF PASS | at 2c30236 **SIGNOFF FAIL** (electrical: 15 pins on one net at 340 ps against 320 ps at FF); built again at 4368066, its sign-off not finished |
+| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF FAIL** at 2c30236, 28 passed, failed: slack (setup -3.0 ps at SS on `llr_valid` to `llr_ready_reg`); hold +4.0 ps |
+| Sign-off, `highland_b` | SIGNOFF PASS | not run: being built again from its placement |
+| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps; `highland_a` setup **-3.0 ps**, hold +4.0 ps |
 | Frame time and interval (bench, through the top's RTL) | 1,200 and 300 cycles | 1,200 and 300 |
 | Frame time and interval on revision A's final netlists (`make frame-time-a`) | 1,200 and 300 cycles | 1,200 and 300 |
-| Flat timing across the hierarchy, revision A (own script) | slack at least 0 | func setup +9.5 ps, hold +14.4 ps (SS), +6.2 ps (FF); shift setup +456.1 ps, hold +22.5 ps (SS), +6.2 ps (FF) |
-| Top's clock tree against the partitions, revision A (own script) | within 30 ps | register skew 50.6 ps (SS), 38.0 ps (FF); partitions -3.9 to +18.6 ps at SS; at FF +12.2 to **+33.3 ps** (`u_decoder3`), a miss |
-| Scan chains, revision A (own flush simulation) | every chain shifts | `highland_a` 20 chains, 40,816 flops with the partitions |
+| Flat timing across the hierarchy, revision A (own script) | slack at least 0 | func setup **-3.4 ps** (SS, the same port path), hold +14.4 ps (SS), +4.0 ps (FF); shift setup +456.4 ps, hold +25.4 ps (SS), +4.0 ps (FF) |
+| Top's clock tree against the partitions, revision A (own script) | within 30 ps | register skew 50.7 ps (SS), 38.0 ps (FF); partitions -21.3 to +12.9 ps at SS, +11.4 to +13.9 ps at FF |
 | Utilization, `highland_a` (own script) | 50% | **45.0%**, the listed miss |
 | SLVT share, `highland_a` | at most 32% | 4.0% |
-| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS); `decoder_b` **65.3 ps** (SS), a miss (run clean-2) |
-| Utilization, partitions (own script) | 51% in A, 55% in B | 51.8% and 54.9% (run clean-2) |
+| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS); `decoder_b` 50.6 ps (SS) at both commits (65.3 ps in run clean-2) |
+| Utilization, partitions (own script) | 51% in A, 55% in B | 51.8% and 55.0% |
+| `decoder_b` against `decoder_a` (`make revision-match-decoder`) | equivalent | 29,589 of 29,589 points proven (commit 2c30236's `decoder_b`) |
 
-Run clean-2 built every level on the RTL of commit 4fce384. Its
-`highland_b` failed sign-off on five pins over the slew limit, on two nets
-that the global router sent round the partitions (runs/clean-2.rst); the
-route clean-up of commit 1d68bd4 routes such nets again inside their pins'
-box, and took that database to 0 pins over the limit in the flow's own
-figures.
+`decoder_a` and `highland_a` were built with the last ECO stage of commit
+2c30236; the rule of commit 4368066 splits no net on their rounds' input
+databases (tried alone), so their rounds make the same edits. Commit
+6dd6138 records the partition's views among the inputs of every stage of
+a top, so make redoes `highland_a`'s stages once.
 
 ## Release 1.0
 
@@ -148,14 +154,13 @@ which took `decoder_b`'s register skew from 82.5 ps to 57.0 ps.
 
 ## Open misses
 
-Each miss below stands in `signoff/pending` with its figure, but the last, which is a run not yet ended.
+Each miss below stands in `signoff/pending` with its figure, but the last, which is a run not yet ended. Run clean-4 closed two misses of run clean-3: `decoder_b`'s register skew (65.3 ps, now 50.6 ps) and `highland_a`'s partition clock lines at FF (+33.3 ps, now +13.9 ps at most).
 
 | Miss | Best figure | Cause |
 |---|---|---|
 | Utilization of both tops (own script) | 45.0% in A (run clean-3, e17573d) and 47.6% in B (run clean-2, 4fce384) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Register clock skew of `decoder_b` (own script) | 65.3 ps at SS against 60 ps (run clean-2, 53e637f); 57.0 ps in release 1.0 | Two registers on one leaf net arrive 16 ps before all others. On the final-stage database the ECO stage read them 36.6 ps before the mean and wanted two delay stages of 17 ps at their pins, but one of them launched with 35.8 ps of setup slack, which does not cover the stage rule's 25 ps margin plus one stage, so it gave none (runs/clean-2.rst). On the routed layout that register launches with 67.9 ps. A rule that judges the group by its distance from the latest register, with a smaller margin, would allow one stage; it changes the partition's views, so `highland_b` must then be built again. |
-| Top's clock tree against the partitions, `highland_a` (own script) | `u_decoder3`'s registers +33.3 ps from the top's at FF against 30 ps (+18.6 ps at SS passes; run clean-3, e17573d) | The ECO stage's clock balance left `u_decoder3`'s clock pin at 249.2 ps against its target of 232.9 ps at SS, since it takes a pad off a line only when the line is more than half its 35 ps step late, and that line kept its one pad. Run clean-2's layout of the same floorplan gave +2.5 to +17.1 ps at FF. |
-| `highland_b` on the mended RTL | SIGNOFF PASS | Run clean-3 was in `highland_b`'s ECO stage when its machine was replaced and the build folder lost; its last ECO stage, sign-off and frame time, the pin match, the tops' revision match and its hand-off check did not run (runs/clean-3.rst). Run clean-4 builds every level again. |
+| Setup of `highland_a` at SS, sign-off and flat timing | -3.0 ps at sign-off, -3.4 ps flat, on `llr_valid` to `llr_ready_reg` (run clean-4, 2c30236); +15.7 ps in run clean-3 | An input-port path, whose budget counts from the register that sign-off takes as nearest the mean clock arrival, into a register on an early tap. The flow's last ECO stage, with both corners loaded, read the design at +10.4 ps and did not repair it; the 13.4 ps between the two readings was not looked into. Run clean-4 changed only the partition lines' balance in this top, which moved `u_decoder3`'s line and the trunk's load. |
+| `highland_b` and `decoder_b` on the mended RTL | SIGNOFF PASS | Run clean-4's `decoder_b` failed sign-off on one net over the slew limit at FF (runs/clean-4.rst); the last ECO rule of commit 4368066 splits it, and its sign-off at that commit and `highland_b`'s build from its placement were running when the working session ended. |
 
 Three different attempts missed the tops' utilization:
 
