@@ -124,14 +124,15 @@ passed, failed: slack::
 Hold was +4.0 ps (worst corner), the cell area 2,462 um2, and the DRC
 deck ran on 228 of 1,140 windows with no judged marker. The failing path
 is the input port ``llr_valid`` to ``llr_ready_reg``, whose input budget
-counts from the register that sign-off takes as nearest the mean clock
-arrival (``counts[94]_reg``), while ``llr_ready_reg`` hangs on a tap 63.7
-ps earlier in the flat report. The flow's last ECO stage read its worst
-setup slack at +10.4 ps; it times with both corners loaded and sign-off
-one corner at a time, and the 13.4 ps between them on this port path was
-not looked into further in this session. A last ECO round that repairs
-port paths against sign-off's own reference register, or a delay at
-``llr_ready_reg``'s tap, is the next change.
+counts from the register that the SDC's ``at_mean_arrival`` takes as
+nearest the mean clock arrival. On the final database the flow's session,
+with SS and FF loaded together, took
+``gen_lane[2].u_dec_credit_pipe.pulse[0]_reg``, clocked at 558.6 ps at SS,
+and read the path at +10.4 ps; sign-off, one corner at a time, took
+``counts[94]_reg``, 13.4 ps later, and read -3.0 ps. The last ECO stage
+repairs setup to a 15 ps margin, which this path did not reach. A
+reference register chosen as sign-off chooses it, or a larger margin on
+port paths, is the next change.
 
 The project's scripts on revision A:
 

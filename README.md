@@ -159,7 +159,7 @@ Each miss below stands in `signoff/pending` with its figure, but the last, which
 | Miss | Best figure | Cause |
 |---|---|---|
 | Utilization of both tops (own script) | 45.0% in A (run clean-3, e17573d) and 47.6% in B (run clean-2, 4fce384) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Setup of `highland_a` at SS, sign-off and flat timing | -3.0 ps at sign-off, -3.4 ps flat, on `llr_valid` to `llr_ready_reg` (run clean-4, 2c30236); +15.7 ps in run clean-3 | An input-port path, whose budget counts from the register that sign-off takes as nearest the mean clock arrival, into a register on an early tap. The flow's last ECO stage, with both corners loaded, read the design at +10.4 ps and did not repair it; the 13.4 ps between the two readings was not looked into. Run clean-4 changed only the partition lines' balance in this top, which moved `u_decoder3`'s line and the trunk's load. |
+| Setup of `highland_a` at SS, sign-off and flat timing | -3.0 ps at sign-off, -3.4 ps flat, on `llr_valid` to `llr_ready_reg` (run clean-4, 2c30236); +15.7 ps in run clean-3 | An input-port path whose budget counts from the register that the SDC's `at_mean_arrival` takes as nearest the mean clock arrival. With SS and FF loaded together the flow took a register clocked 13.4 ps earlier than the one that sign-off takes one corner at a time, read the path at +10.4 ps, and its last ECO stage, which repairs to a 15 ps margin, did not reach the margin on it. A reference chosen as sign-off chooses it, or a larger margin on port paths, is the next change (runs/clean-4.rst). |
 | `highland_b` and `decoder_b` on the mended RTL | SIGNOFF PASS | Run clean-4's `decoder_b` failed sign-off on one net over the slew limit at FF (runs/clean-4.rst); the last ECO rule of commit 4368066 splits it, and its sign-off at that commit and `highland_b`'s build from its placement were running when the working session ended. |
 
 Three different attempts missed the tops' utilization:
