@@ -69,7 +69,7 @@ highland_a-clean-3    e17573d  sign-off        +15.7     0        +6.2    0     
 highland_b-clean-3    e17573d  final           -54.6     -268.1   +5.9    0         -       -
 decoder_a-clean-4     2c30236  sign-off        +16.5     0        +0.8    0         0       9,270
 decoder_b-clean-4     2c30236  sign-off, FAIL  +8.0      0        +3.9    0         0       9,110
-decoder_b-clean-4s    4368066  last ECO        +20.5     0        +3.1    -         -       -
+decoder_b-clean-4s    4368066  sign-off        +20.5     0        +3.9    0         0       9,110
 highland_a-clean-4    2c30236  sign-off, FAIL  -3.0      -3.0     +4.0    0         0       2,462
 highland_b-clean-4    2c30236  final stage     -17.5     -111.8   -5.5    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
@@ -114,4 +114,4 @@ Records:
   highland_b-clean-3
 * :doc:`clean-4`, every level built again from an empty build folder with the clock ECO's skew rule and the
   top's two-corner line balance, which covers decoder_a-clean-4, decoder_b-clean-4, decoder_b-clean-4s (its last
-  ECO stages again with the slew split rule; flow's own figures), highland_a-clean-4 and highland_b-clean-4
+  ECO stages again with the slew split rule), highland_a-clean-4 and highland_b-clean-4

@@ -89,8 +89,13 @@ since the rule is the only input that changed::
     decoder_b  Timing last_eco_2: setup WNS 20.5 ps, TNS 0.0 ps, hold WNS 3.1 ps
     decoder_b  Route clean-up: no violation left by 7_2_eco
 
-Its register skew stayed at 50.6 ps (SS) and 35.6 ps (FF), utilization
-55.0% and SLVT share 0.3%, all passing.
+``signoff run --record signoff/decoder_b.toml`` at commit 6dd6138, whose
+sign-off inputs are those of commit 4368066, read **SIGNOFF PASS**, 28
+passed: setup +20.5 ps at SS, hold +3.9 ps (worst corner), 0 pins over
+the slew limit, cell area 9,110 um2, DRC on 45 of 221 windows. Its
+register skew stayed at 50.6 ps (SS) and 35.6 ps (FF), utilization 55.0%
+and SLVT share 0.3%, all passing, and ``decoder_b`` against ``decoder_a``
+proved 29,589 of 29,589 points.
 
 The rule chooses no net in ``decoder_a`` or ``highland_a``: tried alone on
 the input databases of both their rounds, it sized up drivers (1 in

@@ -15,18 +15,18 @@ decoder_a,timed_endpoints,39206
 decoder_a,wire_length_um,434566
 decoder_b,bench_decode_cycles,1200
 decoder_b,bench_frame_interval_cycles,300
-decoder_b,cell_area_um2,9109.85
+decoder_b,cell_area_um2,9110.28
 decoder_b,core_area_um2,20150.7
 decoder_b,die_area_um2,20776.5
 decoder_b,excepted_endpoints,0
 decoder_b,exceptions,1
 decoder_b,hold_slack_ns,0.003945
 decoder_b,period_ns,1
-decoder_b,power_mw,99.6219
-decoder_b,setup_slack_ns,0.007997
+decoder_b,power_mw,99.6211
+decoder_b,setup_slack_ns,0.020461
 decoder_b,synth_cells,60551
 decoder_b,timed_endpoints,39206
-decoder_b,wire_length_um,416022
+decoder_b,wire_length_um,416038
 highland_a,bench_decode_cycles,1200
 highland_a,bench_frame_interval_cycles,300
 highland_a,cell_area_um2,2461.77

@@ -32,12 +32,12 @@ after the clock ECO (80d6e82, 5e8d7a2, 2c30236), and, after its
 `decoder_b` failed sign-off on one net over the slew limit at FF, a last
 ECO rule that splits the loads of a driver of the largest size (4368066).
 
-**The mended RTL is not signed off.** `decoder_a` reads SIGNOFF PASS.
-`highland_a` reads SIGNOFF FAIL on one input-port path 3.0 ps short at SS
-(`llr_valid` to `llr_ready_reg`), which the flow read at +10.4 ps.
-`decoder_b` was built again with the new rule and its sign-off was
-running, and `highland_b` was being built again from its placement, when
-the working session ended; revision B's sign-off, frame time, the pin
+**The mended RTL is not signed off.** The partitions read SIGNOFF PASS.
+`decoder_b`, built again with the new rule, reads SIGNOFF PASS at commit
+4368066. `highland_a` reads SIGNOFF FAIL on one input-port path 3.0 ps
+short at SS (`llr_valid` to `llr_ready_reg`), which the flow read at +10.4
+ps. `highland_b` was being built again from its placement when the
+working session ended; revision B's sign-off, frame time, the pin
 match, the tops' revision match and both tops' hand-off checks are still
 open. The table under Release 1.0 gives the released figures of run
 clean-1, on the RTL before the mends.
@@ -45,10 +45,10 @@ clean-1, on the RTL before the mends.
 | Target | Specification | Run clean-4 (RTL of e17573d; flow of 2c30236, `decoder_b` of 4368066) |
 |---|---|---|
 | Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 2c30236; figures equal run clean-2's |
-| Sign-off, `decoder_b` | SIGNOFF PASS | at 2c30236 **SIGNOFF FAIL** (electrical: 15 pins on one net at 340 ps against 320 ps at FF); built again at 4368066, its sign-off not finished |
+| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 4368066 (DRC on 45 of 221 windows); at 2c30236 it failed electrical on 15 pins of one net at 340 ps against 320 ps at FF |
 | Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF FAIL** at 2c30236, 28 passed, failed: slack (setup -3.0 ps at SS on `llr_valid` to `llr_ready_reg`); hold +4.0 ps |
 | Sign-off, `highland_b` | SIGNOFF PASS | not run: being built again from its placement |
-| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps; `highland_a` setup **-3.0 ps**, hold +4.0 ps |
+| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps; `decoder_b` setup +20.5 ps, hold +3.9 ps; `highland_a` setup **-3.0 ps**, hold +4.0 ps |
 | Frame time and interval (bench, through the top's RTL) | 1,200 and 300 cycles | 1,200 and 300 |
 | Frame time and interval on revision A's final netlists (`make frame-time-a`) | 1,200 and 300 cycles | 1,200 and 300 |
 | Flat timing across the hierarchy, revision A (own script) | slack at least 0 | func setup **-3.4 ps** (SS, the same port path), hold +14.4 ps (SS), +4.0 ps (FF); shift setup +456.4 ps, hold +25.4 ps (SS), +4.0 ps (FF) |
@@ -57,7 +57,7 @@ clean-1, on the RTL before the mends.
 | SLVT share, `highland_a` | at most 32% | 4.0% |
 | Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS); `decoder_b` 50.6 ps (SS) at both commits (65.3 ps in run clean-2) |
 | Utilization, partitions (own script) | 51% in A, 55% in B | 51.8% and 55.0% |
-| `decoder_b` against `decoder_a` (`make revision-match-decoder`) | equivalent | 29,589 of 29,589 points proven (commit 2c30236's `decoder_b`) |
+| `decoder_b` against `decoder_a` (`make revision-match-decoder`) | equivalent | 29,589 of 29,589 points proven (`decoder_b` of 4368066) |
 
 `decoder_a` and `highland_a` were built with the last ECO stage of commit
 2c30236; the rule of commit 4368066 splits no net on their rounds' input
@@ -160,7 +160,7 @@ Each miss below stands in `signoff/pending` with its figure, but the last, which
 |---|---|---|
 | Utilization of both tops (own script) | 45.0% in A (run clean-3, e17573d) and 47.6% in B (run clean-2, 4fce384) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
 | Setup of `highland_a` at SS, sign-off and flat timing | -3.0 ps at sign-off, -3.4 ps flat, on `llr_valid` to `llr_ready_reg` (run clean-4, 2c30236); +15.7 ps in run clean-3 | An input-port path whose budget counts from the register that the SDC's `at_mean_arrival` takes as nearest the mean clock arrival. With SS and FF loaded together the flow took a register clocked 13.4 ps earlier than the one that sign-off takes one corner at a time, read the path at +10.4 ps, and its last ECO stage, which repairs to a 15 ps margin, did not reach the margin on it. A reference chosen as sign-off chooses it, or a larger margin on port paths, is the next change (runs/clean-4.rst). |
-| `highland_b` and `decoder_b` on the mended RTL | SIGNOFF PASS | Run clean-4's `decoder_b` failed sign-off on one net over the slew limit at FF (runs/clean-4.rst); the last ECO rule of commit 4368066 splits it, and its sign-off at that commit and `highland_b`'s build from its placement were running when the working session ended. |
+| `highland_b` on the mended RTL | SIGNOFF PASS | Run clean-4's `decoder_b` failed sign-off on one net over the slew limit at FF and passed once the last ECO rule of commit 4368066 split it (runs/clean-4.rst); `highland_b`'s build from its placement on the new partition was running when the working session ended. |
 
 Three different attempts missed the tops' utilization:
 
