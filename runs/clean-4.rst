@@ -100,7 +100,8 @@ proved 29,589 of 29,589 points.
 The rule chooses no net in ``decoder_a`` or ``highland_a``: tried alone on
 the input databases of both their rounds, it sized up drivers (1 in
 ``decoder_a``, 109 and 10 in ``highland_a``) and split none, so those
-rounds make the same edits as under commit 2c30236.
+rounds would make the same edits as under commit 2c30236 (inferred, not
+run).
 
 ``highland_a``
 --------------
@@ -155,9 +156,10 @@ Flat timing, func               **setup -3.4 ps** (SS), the same port path;
 Flat timing, shift              setup +456.4 ps, hold +25.4 ps (SS), +4.0 ps (FF)
 Frame time on the final         ``make frame-time-a``: ``decode_cycles`` 1,200,
 netlists                        ``frame_interval_cycles`` 300, BENCH PASS
+Scan flush                      20 chains, 40,816 flops with the partitions, pass
 ==============================  ==================================================
 
-The scan flush and revision A's hand-off check were not run in this run.
+Revision A's hand-off check was not run in this run.
 
 ``highland_b``
 --------------

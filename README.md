@@ -32,9 +32,9 @@ after the clock ECO (80d6e82, 5e8d7a2, 2c30236), and, after its
 `decoder_b` failed sign-off on one net over the slew limit at FF, a last
 ECO rule that splits the loads of a driver of the largest size (4368066).
 
-**The mended RTL is not signed off.** The partitions read SIGNOFF PASS.
-`decoder_b`, built again with the new rule, reads SIGNOFF PASS at commit
-4368066. `highland_a` reads SIGNOFF FAIL on one input-port path 3.0 ps
+**The mended RTL is not signed off.** Both partitions read SIGNOFF PASS,
+`decoder_b` once built again with the new rule (commit 4368066).
+`highland_a` reads SIGNOFF FAIL on one input-port path 3.0 ps
 short at SS (`llr_valid` to `llr_ready_reg`), which the flow read at +10.4
 ps. `highland_b` was being built again from its placement when the
 working session ended; revision B's sign-off, frame time, the pin
@@ -53,6 +53,7 @@ clean-1, on the RTL before the mends.
 | Frame time and interval on revision A's final netlists (`make frame-time-a`) | 1,200 and 300 cycles | 1,200 and 300 |
 | Flat timing across the hierarchy, revision A (own script) | slack at least 0 | func setup **-3.4 ps** (SS, the same port path), hold +14.4 ps (SS), +4.0 ps (FF); shift setup +456.4 ps, hold +25.4 ps (SS), +4.0 ps (FF) |
 | Top's clock tree against the partitions, revision A (own script) | within 30 ps | register skew 50.7 ps (SS), 38.0 ps (FF); partitions -21.3 to +12.9 ps at SS, +11.4 to +13.9 ps at FF |
+| Scan chains, revision A (own flush simulation) | every chain shifts | `highland_a` 20 chains, 40,816 flops with the partitions |
 | Utilization, `highland_a` (own script) | 50% | **45.0%**, the listed miss |
 | SLVT share, `highland_a` | at most 32% | 4.0% |
 | Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS); `decoder_b` 50.6 ps (SS) at both commits (65.3 ps in run clean-2) |
@@ -61,7 +62,8 @@ clean-1, on the RTL before the mends.
 
 `decoder_a` and `highland_a` were built with the last ECO stage of commit
 2c30236; the rule of commit 4368066 splits no net on their rounds' input
-databases (tried alone), so their rounds make the same edits. Commit
+databases (tried alone), so their rounds would make the same edits
+(inferred, not run). Commit
 6dd6138 records the partition's views among the inputs of every stage of
 a top, so make redoes `highland_a`'s stages once.
 
