@@ -229,6 +229,73 @@ proc route_round {round output pin_names} {
   report_vt_share
 }
 
+# Port budgets count from the register whose clock arrival is nearest the mean of the tree's registers. Sign-off times
+# one corner a session and so takes, at each corner, the register nearest that corner's mean; this two-corner session
+# takes the one nearest both means at once. In revision A that register stood 13.4 ps earlier at SS than sign-off's,
+# so that the flow read an input path at +10.4 ps that sign-off read at -3.0 ps (run clean-4). The register that a
+# one-corner session chooses, as {name arrival} at the corner in seconds:
+proc signoff_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    set time [dict get $rising $name $corner]
+    lappend ranked [list [expr {abs($time - [dict get $means $corner])}] [sta::get_full_name $pin] $time]
+  }
+  if {![llength $ranked]} {
+    error "no register of $clock has a rising clock arrival at the $corner corner"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label time
+  return [list $label $time]
+}
+
+# Shift each port budget that counts from this session's reference register by that register's arrival against
+# sign-off's choice: the maximum delays by the slow corner's offset, which binds setup, and the minimum delays by the
+# fast corner's, which binds hold. A later reference makes an input arrive later and an output's data be wanted
+# later, so an input's delay grows by the offset and an output's shrinks by it. The budgets stand as the timer
+# resolved them in the file written beside the database.
+proc align_port_budgets {file} {
+  write_sdc -no_timestamp -digits 3 $file
+  # Bring the clock arrivals up to date, since the path queries below read them as they stand
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    set own [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    dict set offsets $clock label $label
+    foreach side {max min} corner {slow fast} {
+      lassign [signoff_reference $clock $corner] signoff_label time
+      set offset [sta::time_sta_ui [expr {$time - [dict get $own $clock $corner]}]]
+      dict set offsets $clock $side $offset
+      puts [format "Port budgets: %s at the %s corner count from %s in sign-off, %+.1f ps against %s" \
+        $clock $corner $signoff_label $offset $label]
+    }
+  }
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set shifted 0
+  foreach line $lines {
+    if {[string first -reference_pin $line] < 0} continue
+    if {![regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(\S+)\}\] (\[get_ports \{[^\}]+\}\])$} \
+      $line -> direction value clock side pin ports]} {
+      error "port budgets: unparsed line in $file: $line"
+    }
+    if {![dict exists $offsets $clock] || $pin ne [dict get $offsets $clock label]} {
+      error "port budgets: $pin is not this session's reference register of $clock: $line"
+    }
+    set offset [dict get $offsets $clock $side]
+    set value [expr {$direction eq "input" ? $value + $offset : $value - $offset}]
+    eval [list set_${direction}_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin]] $ports
+    incr shifted
+  }
+  if {!$shifted} {
+    error "port budgets: no port delay in $file counts from a reference register"
+  }
+  puts "Port budgets: $shifted port delays shifted to sign-off's reference registers"
+}
+
 # One round: repair, legalize the changed cells, route again what changed, write the database and extract
 proc repair_round {round source reroute markers output} {
   global build_dir
@@ -331,6 +398,13 @@ set_flow_routing
 # of round 1 on route-7's database); the detailed router still has every track.
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
 read_spef $build_dir/$source.spef
+
+# The top's port paths are timed against sign-off's reference registers. The partitions keep this session's, under
+# which their port paths passed sign-off in run clean-4 (decoder_a by +16.5 ps, decoder_b by +20.5 ps at worst, over
+# every path); a shift there would change their views and with them both tops' stages.
+if {[llength $hardened_blocks]} {
+  align_port_budgets $build_dir/${output}_port_budgets.sdc
+}
 
 # Let repair buffer the scan enable's group nets, which the placement stage keeps from repair so that their trees do
 # not cross the partitions: in revision B 21 of their pins reached up to 428 ps of slew on the routed wires, the
