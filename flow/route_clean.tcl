@@ -3,8 +3,10 @@
 # own, with an obstruction on each violation's layer so that the router takes another way. The router reads
 # obstructions only when a session first routes: an obstruction made after the round's own detailed route did not
 # move the wire (scratch runs on run highland_a-last-eco-3's database). Nets with a pin over the slew limit on the
-# round's extracted wires are routed again in the same session, inside their pins' box. With no violation and no such pin
-# left, the database and its views are taken over unchanged.
+# round's extracted wires are routed again in the same session, inside their pins' box, and so are clock nets that
+# go far round their pins (see clock_detours). A load on a setup path that a
+# hold buffer drives moves to the buffer's input where its hold allows (see detach_candidates). With no violation, no
+# such pin and no such load left, the database and its views are taken over unchanged.
 
 source flow/lib/load.tcl
 source flow/eco_procs.tcl
@@ -73,6 +75,146 @@ proc fault_keepout {block insts x0 y0 x1 y1 margin} {
   return [list $x0 $y0 $x1 $y1]
 }
 
+
+# A hold buffer that repair puts on a net for the hold of one load also delays the net's other loads. In revision A
+# the input llr_valid reached llr_ready_reg through hold4838 (34 ps at SS), which repair had put there for the hold
+# of its other load, and after both rounds of the last ECO stage the path read -1.3 ps with the port budgets as
+# sign-off counts them (run clean-5): repair read each round's pin swaps on it as +16 to +21 ps and the routed
+# wires gave back 2. Moving such a load to the buffer's input takes the whole buffer off the setup path.
+# Candidates: {load pin name, hold buffer name} for each endpoint within the margin at setup whose worst path passes
+# from a hold buffer's output to a load, where the buffer drives other loads too, so that it stays for their hold.
+# The margin is the last ECO stage's setup margin, since this session counts the port budgets from its own reference
+# register, up to 12.5 ps from sign-off's (run clean-5).
+proc detach_candidates {margin} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    # The path's pins, in either order: the load is the neighbour of the buffer's output on its net
+    set pins [[$path_end path] pins]
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+      set pin [lindex $pins $index]
+      set inst [$pin instance]
+      if {$inst eq "NULL" || ![string match hold* [get_full_name $inst]] || ![$pin is_driver]} continue
+      set net [get_nets -of_objects $pin]
+      set load ""
+      foreach neighbour [list [lindex $pins [expr {$index - 1}]] [lindex $pins [expr {$index + 1}]]] {
+        if {$neighbour ne "" && [$neighbour is_load] && [get_nets -of_objects $neighbour] eq $net} {
+          set load $neighbour
+        }
+      }
+      if {$load eq ""} {
+        error "Route clean-up: the path through [get_full_name $pin] names no load of its net beside it"
+      }
+      if {[llength [[sta::sta_to_db_net $net] getITerms]] < 3} continue
+      dict set candidates [get_full_name $load] [get_full_name $inst]
+    }
+  }
+  return $candidates
+}
+
+# Move each candidate load to its hold buffer's input, time it on placement estimates of the changed nets, and move
+# back each load whose worst hold through it falls under the margin; returns the moved loads as {pin buffer}
+proc detach_hold_buffers {candidates hold_margin source} {
+  global build_dir
+  set block [ord::get_db_block]
+  set moved {}
+  dict for {load_name buffer_name} $candidates {
+    set buffer [$block findInst $buffer_name]
+    set slash [string last / $load_name]
+    set load_inst [$block findInst [string range $load_name 0 [expr {$slash - 1}]]]
+    if {$buffer eq "NULL" || $load_inst eq "NULL"} {
+      error "Route clean-up: no cell of $load_name or $buffer_name in the database"
+    }
+    set term [$load_inst findITerm [string range $load_name [expr {$slash + 1}] end]]
+    set input_net ""
+    set output_net ""
+    foreach buffer_term [$buffer getITerms] {
+      if {[$buffer_term getNet] eq "NULL" || [[$buffer_term getNet] getSigType] in {POWER GROUND}} continue
+      if {[$buffer_term isInputSignal]} { set input_net [$buffer_term getNet] }
+      if {[$buffer_term isOutputSignal]} { set output_net [$buffer_term getNet] }
+    }
+    if {$term eq "NULL" || $input_net eq "" || $output_net eq "" || [$term getNet] ne $output_net} {
+      error "Route clean-up: $load_name is not a load of $buffer_name's output"
+    }
+    $term disconnect
+    $term connect $input_net
+    dict set moved $load_name [list $buffer_name [$input_net getName] [$output_net getName]]
+  }
+  estimate_parasitics -placement
+  read_spef $build_dir/$source.spef
+  set kept {}
+  dict for {load_name record} $moved {
+    lassign $record buffer_name input_name output_name
+    set hold [sta::time_sta_ui [[lindex [find_timing_paths -through [get_pins $load_name] -path_delay min] 0] slack]]
+    set setup [sta::time_sta_ui [[lindex [find_timing_paths -through [get_pins $load_name] -path_delay max] 0] slack]]
+    # The buffer's other loads see a lighter net, and so an earlier arrival
+    set kept_hold [sta::time_sta_ui [[lindex [find_timing_paths -through [get_pins $buffer_name/Y] -path_delay min] 0] \
+      slack]]
+    set hold [expr {min($hold, $kept_hold)}]
+    if {$hold < $hold_margin} {
+      set term [[$block findInst [string range $load_name 0 [expr {[string last / $load_name] - 1}]]] findITerm \
+        [string range $load_name [expr {[string last / $load_name] + 1}] end]]
+      $term disconnect
+      $term connect [$block findNet $output_name]
+      puts [format "Route clean-up: %s stays on %s, since its hold would read %.1f ps" $load_name $buffer_name $hold]
+      continue
+    }
+    puts [format "Route clean-up: %s moved off %s to its input; setup %.1f ps and hold %.1f ps through it on estimates" \
+      $load_name $buffer_name $setup $hold]
+    dict set kept $load_name $record
+  }
+  return $kept
+}
+
+
+# Clock nets whose detailed route goes far round their pins: longer than four times their pins' half perimeter and
+# 10 um more, as {name {length half-perimeter}}. In revision B the last ECO stage's round 1 resized two registers and
+# routed their leaf clock net again, and the incremental global route took it 161.9 um for a 13.2 um box; detailed,
+# 135.7 um, and sign-off read 137.8 ps of clock slew at TT against its 60 ps (run clean-5). The next longest clock
+# nets stood at 2.5 times their half perimeter in B and 2.0 in A.
+proc clock_detours {report} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { lappend names [$net getName] }
+  }
+  if {![llength $names]} {
+    error "Route clean-up: no routed clock net"
+  }
+  report_wire_length -net $names -detailed_route -file $report
+  set channel [open $report]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set detours {}
+  set read 0
+  foreach line $lines {
+    if {[string trim $line] eq "tool net total_wl #pins"} continue
+    if {![regexp {^drt: (\S+) ([0-9.]+) \d+$} [string trim $line] -> name length]} {
+      error "Route clean-up: unparsed line in $report: $line"
+    }
+    incr read
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set half [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+      [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {$length > 4 * $half + 10} {
+      dict set detours [$net getName] [list $length $half]
+    }
+  }
+  if {$read != [llength $names]} {
+    error "Route clean-up: $report gives $read of [llength $names] clock nets"
+  }
+  return $detours
+}
+
 set source 7_2_eco
 set output 7_eco
 set faults [route_faults $build_dir/${source}_drc.rpt]
@@ -111,8 +253,16 @@ foreach line [split $text \n] {
   }
   dict set slew_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
 }
-if {[llength $faults] == 0 && [dict size $slew_nets] == 0} {
-  puts "Route clean-up: no violation and no pin over the slew limit left by $source; taken over"
+dict for {name figures} [clock_detours $build_dir/${source}_clock_lengths.txt] {
+  lassign $figures length half
+  puts [format "Route clean-up: clock net %s routed %.1f um for a half perimeter of %.1f um" $name $length $half]
+  dict set slew_nets $name 1
+}
+set detach [detach_candidates 15]
+puts "Route clean-up: [dict size $detach] loads on setup paths within 15 ps driven by hold buffers: [dict keys $detach]"
+if {[llength $faults] == 0 && [dict size $slew_nets] == 0 && [dict size $detach] == 0} {
+  puts "Route clean-up: no violation, no pin over the slew limit and no load to move off a hold buffer left by\
+    $source; taken over"
   take_over $source $output
   return
 }
@@ -156,13 +306,20 @@ puts "Route clean-up: [llength $faults] violations left by $source; [dict size $
   [llength $obstructions] obstructions"
 
 # The nets over the slew limit are routed again too, without obstructions
-puts "Route clean-up: [dict size $slew_nets] nets with pins over the slew limit routed again: [dict keys $slew_nets]"
+puts "Route clean-up: [dict size $slew_nets] nets with pins over the slew limit or clock nets gone round routed again:\
+  [dict keys $slew_nets]"
 foreach name [dict keys $slew_nets] {
   dict set nets $name 1
 }
 
-# New guides for those nets: their pins are connected again inside an incremental global route
+# New guides for those nets: their pins are connected again inside an incremental global route, and the loads move
+# off their hold buffers inside it too, so that both nets of each get new guides
 global_route -start_incremental
+dict for {load_name record} [detach_hold_buffers $detach 5 $source] {
+  lassign $record buffer_name input_name output_name
+  dict set nets $input_name 1
+  dict set nets $output_name 1
+}
 foreach name [dict keys $nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
