@@ -176,7 +176,8 @@ proc clock_detours {report} {
   set block [ord::get_db_block]
   set names {}
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { lappend names [$net getName] }
+    # The report finds a net by its name without the escapes, and leaves out a name given with them
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { lappend names [string map {\\ {}} [$net getName]] }
   }
   if {![llength $names]} {
     error "Route clean-up: no routed clock net"
@@ -215,8 +216,114 @@ proc clock_detours {report} {
   return $detours
 }
 
+
+# Check, write, extract and time the routed database
+proc finish_clean {output} {
+  global build_dir
+  report_route_faults $build_dir/${output}_drc.rpt
+  write_routed $output
+  extract_routed $output
+  report_timing_summary route_clean
+  write_clock_latency
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  puts "Slew: [regexp -all -line {\(VIOLATED\)} $text] pins over their limit, after the route clean-up"
+}
+
+# Detailed route with the obstructions in place, then take them off and finish. The database stands written as it
+# was before the route, with the obstructions' places beside it. When the router stops on a pin without an access
+# point (DRT-1231), the stage goes on in a session of its own from that database with the pin's cell's nets taken
+# up, as the last ECO stage does: in revision A the same route started again in the same session, after such a
+# stop on a scan enable pin, had not ended after 40 minutes (scratch run of run clean-5). A third stop fails the stage.
+proc route_clean_detailed {output obstructions pin_names} {
+  global build_dir
+  write_db $build_dir/${output}_unrouted.odb
+  set channel [open $build_dir/${output}_obstructions.txt w]
+  foreach obstruction $obstructions {
+    set box [$obstruction getBBox]
+    puts $channel [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  close $channel
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/${output}_drc.rpt -droute_end_iter 16 \
+    -drc_report_iter_step 8 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    if {[llength $pin_names] >= 2 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "Route clean-up: detailed route stopped: $message"
+    }
+    lappend pin_names $pin_name
+    puts "Route clean-up: detailed route stopped on $pin_name without an access point; it goes on in a session of\
+      its own"
+    set log $build_dir/logs/route_clean_restart[llength $pin_names]
+    set ::env(ROUTE_CLEAN_NO_ACCESS) $pin_names
+    set status [catch {exec openroad -no_init -exit -threads $::env(THREADS) -log $log.log flow/lib/stage.tcl \
+      > $log.out 2>@1} result]
+    unset ::env(ROUTE_CLEAN_NO_ACCESS)
+    set channel [open $log.out]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(Timing|Slew|Route clean-up|Cells|Design area)} $line]} { puts $line }
+    }
+    close $channel
+    if {$status} { error "Route clean-up: the session that routes again failed, see $log.out" }
+    exit
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  file delete $build_dir/${output}_unrouted.odb $build_dir/${output}_obstructions.txt
+  finish_clean $output
+}
+
 set source 7_2_eco
 set output 7_eco
+
+# A session that routes again after a stop on a pin without an access point starts from the database as it stood
+# before the route, takes up the nets of the pins' cells inside an incremental global route, and finds the
+# obstructions by their places
+if {[info exists ::env(ROUTE_CLEAN_NO_ACCESS)]} {
+  load_design $build_dir/${output}_unrouted.odb 1
+  set_flow_routing
+  set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach pin_name $::env(ROUTE_CLEAN_NO_ACCESS) {
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "Route clean-up: the route stopped on $pin_name, whose cell is not in the design" }
+    set nets [dict keys [signal_nets [list $inst]]]
+    puts "Route clean-up: $pin_name had no access point; [llength $nets] nets of [$inst getName] routed again"
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      $term disconnect
+      $term connect $net
+    }
+    destroy_wires $nets
+  }
+  global_route -end_incremental -allow_congestion
+  set obstructions {}
+  set channel [open $build_dir/${output}_obstructions.txt]
+  set places [split [string trim [read $channel]] \n]
+  close $channel
+  foreach place $places {
+    lassign $place layer x0 y0 x1 y1
+    set found ""
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer && [$box xMin] == $x0 && [$box yMin] == $y0 &&
+          [$box xMax] == $x1 && [$box yMax] == $y1} {
+        set found $obstruction
+      }
+    }
+    if {$found eq ""} { error "Route clean-up: no obstruction on $layer at $x0 $y0 $x1 $y1 in the database" }
+    lappend obstructions $found
+  }
+  route_clean_detailed $output $obstructions $::env(ROUTE_CLEAN_NO_ACCESS)
+  exit
+}
 set faults [route_faults $build_dir/${source}_drc.rpt]
 
 # Take the database over unchanged
@@ -384,16 +491,4 @@ proc direct_guides {net} {
 foreach name [dict keys $slew_nets] {
   direct_guides [$block findNet $name]
 }
-detailed_route_eco $build_dir/${output}_drc.rpt {-droute_end_iter 16 -drc_report_iter_step 8}
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-report_route_faults $build_dir/${output}_drc.rpt
-write_routed $output
-extract_routed $output
-report_timing_summary route_clean
-write_clock_latency
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 1
-set text [sta::redirect_string_end]
-puts "Slew: [regexp -all -line {\(VIOLATED\)} $text] pins over their limit, after the route clean-up"
+route_clean_detailed $output $obstructions {}

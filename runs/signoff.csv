@@ -44,16 +44,16 @@ highland_a,timed_endpoints,14432
 highland_a,wire_length_um,388144
 highland_b,bench_decode_cycles,1200
 highland_b,bench_frame_interval_cycles,300
-highland_b,cell_area_um2,2422.96
-highland_b,core_area_um2,98825.5
-highland_b,die_area_um2,100427
+highland_b,cell_area_um2,2433.9
+highland_b,core_area_um2,99130.1
+highland_b,die_area_um2,100733
 highland_b,excepted_endpoints,616
 highland_b,exceptions,7
-highland_b,hold_slack_ns,0.00513
+highland_b,hold_slack_ns,0.003219
 highland_b,max_delays_ns,1
 highland_b,period_ns,1
-highland_b,power_mw,476.066
-highland_b,setup_slack_ns,0.015505
-highland_b,synth_cells,11384
-highland_b,timed_endpoints,14392
-highland_b,wire_length_um,392732
+highland_b,power_mw,474.155
+highland_b,setup_slack_ns,0.009965
+highland_b,synth_cells,11346
+highland_b,timed_endpoints,14432
+highland_b,wire_length_um,392870
