@@ -72,6 +72,9 @@ decoder_b-clean-4     2c30236  sign-off, FAIL  +8.0      0        +3.9    0     
 decoder_b-clean-4s    4368066  sign-off        +20.5     0        +3.9    0         0       9,110
 highland_a-clean-4    2c30236  sign-off, FAIL  -3.0      -3.0     +4.0    0         0       2,462
 highland_b-clean-4    2c30236  final stage     -17.5     -111.8   -5.5    0         -       -
+highland_b-clean-5a   747ebf1  sign-off, FAIL  +10.0     0        +3.2    0         0       2,434
+highland_a-clean-5    862fbc9  sign-off        +0.2      0        +3.9    0         0       2,462
+highland_b-clean-5    862fbc9  sign-off, FAIL  +10.0     0        +5.8    0         0       2,434
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -115,3 +118,6 @@ Records:
 * :doc:`clean-4`, every level built again from an empty build folder with the clock ECO's skew rule and the
   top's two-corner line balance, which covers decoder_a-clean-4, decoder_b-clean-4, decoder_b-clean-4s (its last
   ECO stages again with the slew split rule), highland_a-clean-4 and highland_b-clean-4
+* :doc:`clean-5`, both tops built again with the port budgets counted as sign-off counts them and the route
+  clean-up's hold-buffer and clock-detour rules, which covers highland_b-clean-5a (its first sign-off, on the route
+  clean-up of run clean-4), highland_a-clean-5 and highland_b-clean-5

@@ -23,49 +23,47 @@ inside a gapless packet stream put this lane and the lanes after it out of
 step, a frame whose start word ended the frame before it short took the
 saturation level in force when its slot freed, and a start word taken in
 the cycle in which a write that clears enable reached the core took that
-write's level. Run clean-3 lost its build folder with its machine, and run
-clean-4 builds every level again on that RTL from an empty build folder
-(runs/clean-4.rst), with three flow changes that run clean-3's misses
-called for: a clock ECO rule for a register group that sets the skew
-(d499cf0), the top's partition clock lines balanced at SS and FF together
-after the clock ECO (80d6e82, 5e8d7a2, 2c30236), and, after its
-`decoder_b` failed sign-off on one net over the slew limit at FF, a last
-ECO rule that splits the loads of a driver of the largest size (4368066).
+write's level. Runs clean-4 and clean-5 build every level on that RTL
+(runs/clean-4.rst, runs/clean-5.rst). Run clean-5 builds both tops again
+with three flow changes: the last ECO stage times the top's port paths
+against the reference registers that sign-off's one-corner sessions
+choose (747ebf1), and the route clean-up stage moves a setup path's load
+off a hold buffer that serves other loads too, routes again inside their
+pins' box the clock nets that go far round them (d26d165), and routes in
+a session of its own after a stop at a pin without an access point
+(862fbc9).
 
-**The mended RTL is not signed off.** Both partitions read SIGNOFF PASS,
-`decoder_b` once built again with the new rule (commit 4368066).
-`highland_a` reads SIGNOFF FAIL on one input-port path 3.0 ps
-short at SS (`llr_valid` to `llr_ready_reg`), which the flow read at +10.4
-ps. `highland_b` was being built again from its placement when the
-working session ended; revision B's sign-off, frame time, the pin
-match, the tops' revision match and both tops' hand-off checks are still
-open. The table under Release 1.0 gives the released figures of run
-clean-1, on the RTL before the mends.
+**The mended RTL is signed off in revision A, not in revision B.**
+`decoder_a`, `decoder_b` and `highland_a` read SIGNOFF PASS. `highland_b`
+reads SIGNOFF FAIL on static IR drop alone: 1.70% on VSS against 1.6%, at
+the east end of one rail that the floorplan's grid leaves without vias to
+its straps beside an SRAM's halo, where revision B's clock tree put three
+buffers (Open misses). The mend is in the floorplan and needs both tops
+built again, so no release of the mended RTL is declared, and the table
+under Release 1.0 gives the released figures of run clean-1, on the RTL
+before the mends. Revision A's flat timing reads -3.1 ps on one input-port
+path that sign-off reads at +0.2 ps (Open misses).
 
-| Target | Specification | Run clean-4 (RTL of e17573d; flow of 2c30236, `decoder_b` of 4368066) |
+| Target | Specification | Run clean-5 (RTL of e17573d; tops' flow of 862fbc9; partitions of run clean-4) |
 |---|---|---|
-| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 2c30236; figures equal run clean-2's |
-| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, at 4368066 (DRC on 45 of 221 windows); at 2c30236 it failed electrical on 15 pins of one net at 340 ps against 320 ps at FF |
-| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF FAIL** at 2c30236, 28 passed, failed: slack (setup -3.0 ps at SS on `llr_valid` to `llr_ready_reg`); hold +4.0 ps |
-| Sign-off, `highland_b` | SIGNOFF PASS | not run: being built again from its placement |
-| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps; `decoder_b` setup +20.5 ps, hold +3.9 ps; `highland_a` setup **-3.0 ps**, hold +4.0 ps |
-| Frame time and interval (bench, through the top's RTL) | 1,200 and 300 cycles | 1,200 and 300 |
-| Frame time and interval on revision A's final netlists (`make frame-time-a`) | 1,200 and 300 cycles | 1,200 and 300 |
-| Flat timing across the hierarchy, revision A (own script) | slack at least 0 | func setup **-3.4 ps** (SS, the same port path), hold +14.4 ps (SS), +4.0 ps (FF); shift setup +456.4 ps, hold +25.4 ps (SS), +4.0 ps (FF) |
-| Top's clock tree against the partitions, revision A (own script) | within 30 ps | register skew 50.7 ps (SS), 38.0 ps (FF); partitions -21.3 to +12.9 ps at SS, +11.4 to +13.9 ps at FF |
-| Scan chains, revision A (own flush simulation) | every chain shifts | `highland_a` 20 chains, 40,816 flops with the partitions |
-| Utilization, `highland_a` (own script) | 50% | **45.0%**, the listed miss |
-| SLVT share, `highland_a` | at most 32% | 4.0% |
-| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS); `decoder_b` 50.6 ps (SS) at both commits (65.3 ps in run clean-2) |
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, run clean-4 at 2c30236 on the same database (its last ECO rounds and route clean-up, run again at 747ebf1 and 862fbc9, came out byte for byte the same) |
+| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, run clean-4 at 4368066 (DRC on 45 of 221 windows); its route clean-up at 862fbc9 took the database over unchanged |
+| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, at 862fbc9 (DRC on 228 of 1,140 windows) |
+| Sign-off, `highland_b` | SIGNOFF PASS | **SIGNOFF FAIL** at 862fbc9, 28 passed, failed: ir (VSS 1.70% against 1.6%); at 747ebf1 it also failed clocks (137.8 ps of clock slew at TT on one leaf net routed 135.7 um for a 13.2 um box), which the route clean-up of d26d165 mended |
+| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps; `decoder_b` setup +20.5 ps, hold +3.9 ps; `highland_a` setup +0.2 ps (`llr_start` to `llr_ready_reg`), hold +3.9 ps; `highland_b` setup +10.0 ps, hold +5.8 ps |
+| Static IR drop, top share | at most 1.6% | `highland_a` pass; `highland_b` **1.70%** (VSS, 11.9 mV) |
+| Frame time and interval (bench, through the top's RTL) | 1,200 and 300 cycles | 1,200 and 300 (sign-off bench at every level) |
+| Frame time and interval on the final netlists (`make frame-time-a`, `make frame-time-b`) | 1,200 and 300 cycles | 1,200 and 300 in both revisions, BENCH PASS |
+| Flat timing across the hierarchy (own script) | slack at least 0 | A: func setup **-3.1 ps** (SS, `llr_start` to `llr_ready_reg`), hold +14.4 ps (SS), +3.9 ps (FF); shift setup +456.4 ps, hold +25.4 ps (SS), +3.9 ps (FF). B: func setup +10.0 ps, hold +13.4 ps (SS), +3.9 ps (FF); shift setup +455.7 ps, hold +30.5 ps (SS), +5.8 ps (FF) |
+| Top's clock tree against the partitions (own script) | within 30 ps | pass in both: A register skew 50.6 ps (SS), 37.9 ps (FF), partitions -21.4 to +12.6 ps at SS, +10.9 to +13.7 ps at FF; B 38.5 ps (SS), 44.1 ps (FF), partitions -28.6 to -1.1 ps at SS, -1.2 to +12.3 ps at FF |
+| Scan chains, revision A (own flush simulation) | every chain shifts | `highland_a` 20 chains, 40,816 flops with the partitions, pass |
+| Utilization of the tops (own script) | 50% in A, 54% in B | **45.0%** and **47.3%**, the listed misses |
+| SLVT share | at most 32% | `highland_a` 4.0%, `highland_b` 4.2%, partitions 0.3% |
+| Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS); `decoder_b` 50.6 ps (SS) |
 | Utilization, partitions (own script) | 51% in A, 55% in B | 51.8% and 55.0% |
-| `decoder_b` against `decoder_a` (`make revision-match-decoder`) | equivalent | 29,589 of 29,589 points proven (`decoder_b` of 4368066) |
-
-`decoder_a` and `highland_a` were built with the last ECO stage of commit
-2c30236; the rule of commit 4368066 splits no net on their rounds' input
-databases (tried alone), so their rounds would make the same edits
-(inferred, not run). Commit
-6dd6138 records the partition's views among the inputs of every stage of
-a top, so make redoes `highland_a`'s stages once.
+| B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 67 west, 63 south and 83 east pins exact; the four flags keep their layer and x on B's north edge |
+| B's netlists against A's (`make revision-match`) | equivalent | `decoder_b` against `decoder_a`: 29,589 of 29,589 points proven (run clean-4); `highland_b` against `highland_a`: 10,488 of 10,488 proven |
+| Hand-off views against the layout (`make handoff-check-a`, `handoff-check-b`) | agree | agree in both revisions: pins of the LEF, GDS and database, and the model within 2 ps of flat timing on every other port (scan ports within 100 ps); listings runs/highland_a-handoff-6.txt and runs/highland_b-handoff-5.txt |
 
 ## Release 1.0
 
@@ -156,13 +154,13 @@ which took `decoder_b`'s register skew from 82.5 ps to 57.0 ps.
 
 ## Open misses
 
-Each miss below stands in `signoff/pending` with its figure, but the last, which is a run not yet ended. Run clean-4 closed two misses of run clean-3: `decoder_b`'s register skew (65.3 ps, now 50.6 ps) and `highland_a`'s partition clock lines at FF (+33.3 ps, now +13.9 ps at most).
+Each miss below stands in `signoff/pending` with its figure, but the flat-timing miss, which the project's own script reports and sign-off does not. Run clean-5 closed run clean-4's setup miss of `highland_a` at sign-off (-3.0 ps, now +0.2 ps) and revision B's clock slew miss of its first sign-off (137.8 ps at TT against 60 ps).
 
 | Miss | Best figure | Cause |
 |---|---|---|
-| Utilization of both tops (own script) | 45.0% in A (run clean-3, e17573d) and 47.6% in B (run clean-2, 4fce384) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Setup of `highland_a` at SS, sign-off and flat timing | -3.0 ps at sign-off, -3.4 ps flat, on `llr_valid` to `llr_ready_reg` (run clean-4, 2c30236); +15.7 ps in run clean-3 | An input-port path whose budget counts from the register that the SDC's `at_mean_arrival` takes as nearest the mean clock arrival. With SS and FF loaded together the flow took a register clocked 13.4 ps earlier than the one that sign-off takes one corner at a time, read the path at +10.4 ps, and its last ECO stage, which repairs to a 15 ps margin, did not reach the margin on it. A reference chosen as sign-off chooses it, or a larger margin on port paths, is the next change (runs/clean-4.rst). |
-| `highland_b` on the mended RTL | SIGNOFF PASS | Run clean-4's `decoder_b` failed sign-off on one net over the slew limit at FF and passed once the last ECO rule of commit 4368066 split it (runs/clean-4.rst); `highland_b`'s build from its placement on the new partition was running when the working session ended. |
+| Utilization of both tops (own script) | 45.0% in A (runs clean-3 to clean-5) and 47.6% in B (run clean-2, 4fce384; 47.3% in run clean-5) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
+| Static IR drop of `highland_b` (sign-off, `highland_b:ir`) | 1.70% on VSS against 1.6%, 11.9 mV at `clkbuf_0_clk_tree_1_1_1_0_0_tap_net` (run clean-5, 862fbc9); 0.51% in run clean-1 | The core grid leaves out the vias from a rail to the M5 straps where the rail lies inside an SRAM's halo, while the row under it keeps its cells: 4 VSS crossings at y = 81.54 um from x = 556.7 to 563.2 um, and 16 VDD crossings at y = 86.67 um in the west column, in both revisions. That stretch of the VSS rail is fed from x = 554.5 um alone, and revision B's clock tree put three buffers at its end; every other row stays under 2.9 mV. Vias on those rails, or no rows under the halo, need both tops built again from the floorplan (runs/clean-5.rst). |
+| Flat timing of revision A, func setup at SS (own script) | -3.1 ps on `llr_start` to `llr_ready_reg` (run clean-5); sign-off reads the same path at +0.2 ps | The flat analysis counts the port budgets from the register nearest the mean clock arrival of every register, the partitions' among them (there `u_decoder0/app_memory.bank[0].memory.write_data[122]_reg`), and sign-off from the top's 2,828 alone. The path enters through two hold buffers in series ahead of the input buffer (`hold4882`, `hold2722`, 46.5 ps at SS), which the route clean-up's rule, for a hold buffer that also serves other loads, does not take. |
 
 Three different attempts missed the tops' utilization:
 
@@ -197,6 +195,29 @@ into the partitions' flow changes `decoder_a`'s database too (setup
 
 Known weaknesses, none of which changes a released figure:
 
+* The hand-off SDC of each mode is written from the flow's session with
+  both corners loaded, so its port budgets count from the register that
+  that session takes as nearest the mean clock arrival; read alone with
+  the partition's model, revision A's func SDC gives setup -3.1 ps at SS,
+  where sign-off, which chooses the register one corner at a time, reads
+  +0.2 ps (`make handoff-check-a`, run clean-5).
+* `highland_a` passes sign-off setup at SS by 0.2 ps (run clean-5), on
+  `llr_start` to `llr_ready_reg`, whose input passes two hold buffers in
+  series; the flow read the route clean-up's database at +13.7 ps in its
+  own port budgets.
+* The route clean-up moves a load off a hold buffer when the hold through
+  it reads at least 5 ps on placement estimates of the changed nets; the
+  move in revision A read 6.6 ps there, and sign-off read the level's hold
+  at +3.9 ps (FF) after the route.
+* The last ECO stage's detour report (`report_route_detours`) passes the
+  nets' names with their escapes to `report_wire_length`, which leaves
+  such nets out without a message, as the route clean-up's clock length
+  count found for 180 of `decoder_a`'s clock nets; the report is a record
+  only, and its names were not mended.
+* `decoder_b`'s last ECO rounds stand as built at commit 4368066; the
+  port-budget shift of commit 747ebf1 acts only at levels with hardened
+  blocks, so the rounds would come out the same (read from the code, not
+  run; `decoder_a`'s rounds, run again, did).
 * Revision B's scan chains are traced in its layout, not simulated.
 * DRC runs on the windows that `signoff` samples at each level (for
   example 228 of 1,140 in `highland_a`), and LVS traces metal to the
