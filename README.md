@@ -44,6 +44,12 @@ under Release 1.0 gives the released figures of run clean-1, on the RTL
 before the mends. Revision A's flat timing reads -3.1 ps on one input-port
 path that sign-off reads at +0.2 ps (Open misses).
 
+![highland_a, run clean-5](doc/images/highland_a_clean5.png)
+
+![highland_b, run clean-5](doc/images/highland_b_clean5.png)
+
+*`highland_a` (upper, SIGNOFF PASS) and `highland_b` (lower, SIGNOFF FAIL on static drop) as run clean-5 left them at commit 862fbc9, drawn by scripts/layout_image.py from the final databases; the drop stands at the east end of the rail at y = 81.54 um, under the east column's lowest SRAM.*
+
 | Target | Specification | Run clean-5 (RTL of e17573d; tops' flow of 862fbc9; partitions of run clean-4) |
 |---|---|---|
 | Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, run clean-4 at 2c30236 on the same database (its last ECO rounds and route clean-up, run again at 747ebf1 and 862fbc9, came out byte for byte the same) |
