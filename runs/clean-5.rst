@@ -138,7 +138,7 @@ commit d26d165 routed it again inside its pins' box::
 The drop is a supply gap in the floorplan's grid. The rails of the row
 just outside an SRAM's halo get no via to the M5 straps that cross them
 (the core grid leaves vias out inside the halo): 4 VSS crossings on the
-rail at y = 81.54 um from x = 556.7 to 563.2 um at the east edge, and 16
+rail at y = 81.54 um from x = 556.7 to 563.2 um at the east edge, just under lane 1's reorder-buffer SRAM (``gen_lane[1].u_reorder.u_memory.macro``, from y = 82.08 um), and 16
 VDD crossings on the rail at y = 86.67 um in the west column, in both
 revisions (a script that counts the M5 straps' crossings of M2 rails of
 their net without a via stack, on both final databases: 20 of about

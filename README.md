@@ -48,7 +48,7 @@ path that sign-off reads at +0.2 ps (Open misses).
 
 ![highland_b, run clean-5](doc/images/highland_b_clean5.png)
 
-*`highland_a` (upper, SIGNOFF PASS) and `highland_b` (lower, SIGNOFF FAIL on static drop) as run clean-5 left them at commit 862fbc9, drawn by scripts/layout_image.py from the final databases; the drop stands at the east end of the rail at y = 81.54 um, under the east column's lowest SRAM.*
+*`highland_a` (upper, SIGNOFF PASS) and `highland_b` (lower, SIGNOFF FAIL on static drop) as run clean-5 left them at commit 862fbc9, drawn by scripts/layout_image.py from the final databases; the drop stands at the east end of the rail at y = 81.54 um, just under lane 1's reorder-buffer SRAM (`gen_lane[1].u_reorder.u_memory.macro`) at the east edge.*
 
 | Target | Specification | Run clean-5 (RTL of e17573d; tops' flow of 862fbc9; partitions of run clean-4) |
 |---|---|---|
