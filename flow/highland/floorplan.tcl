@@ -314,8 +314,10 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells decoder \
   -halo [list $partition_halo [expr {$partition_halo / 2}] $partition_halo [expr {$partition_halo / 2}]]
 add_pdn_connect -grid partition -layers {M5 M6}
 
-# Reach the SRAMs' M4 supply bars from the M5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo [lrepeat 4 $partition_halo]
+# Reach the SRAMs' M4 supply bars from the M5 straps. The grid's halo is half the rows' halo, so that the rail of a
+# row cut at the full halo lies outside it and the core grid drops its M2 to M5 vias there; with the full halo that
+# rail lay on the grid's edge, got no vias along the SRAM and fed the cells below it only from its ends.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo [lrepeat 4 [expr {$partition_halo / 2}]]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
