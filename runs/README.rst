@@ -75,6 +75,8 @@ highland_b-clean-4    2c30236  final stage     -17.5     -111.8   -5.5    0     
 highland_b-clean-5a   747ebf1  sign-off, FAIL  +10.0     0        +3.2    0         0       2,434
 highland_a-clean-5    862fbc9  sign-off        +0.2      0        +3.9    0         0       2,462
 highland_b-clean-5    862fbc9  sign-off, FAIL  +10.0     0        +5.8    0         0       2,434
+highland_a-clean-6    83b25dd  sign-off        +15.7     0        +4.4    0         0       2,453
+highland_b-clean-6    83b25dd  ECO stage       -75.6     -78.3    -8.2    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -121,3 +123,5 @@ Records:
 * :doc:`clean-5`, both tops built again with the port budgets counted as sign-off counts them and the route
   clean-up's hold-buffer and clock-detour rules, which covers highland_b-clean-5a (its first sign-off, on the route
   clean-up of run clean-4), highland_a-clean-5 and highland_b-clean-5
+* :doc:`clean-6`, both tops built again from the floorplan with the SRAM grid's halo at half the rows' halo,
+  which covers highland_a-clean-6 and highland_b-clean-6, and the partitions' release runs

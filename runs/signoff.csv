@@ -29,19 +29,19 @@ decoder_b,timed_endpoints,39206
 decoder_b,wire_length_um,416038
 highland_a,bench_decode_cycles,1200
 highland_a,bench_frame_interval_cycles,300
-highland_a,cell_area_um2,2461.7
+highland_a,cell_area_um2,2452.91
 highland_a,core_area_um2,106287
 highland_a,die_area_um2,107917
 highland_a,excepted_endpoints,616
 highland_a,exceptions,7
-highland_a,hold_slack_ns,0.003927
+highland_a,hold_slack_ns,0.00444
 highland_a,max_delays_ns,1
 highland_a,period_ns,1
-highland_a,power_mw,476.095
-highland_a,setup_slack_ns,0.000163
+highland_a,power_mw,476.11
+highland_a,setup_slack_ns,0.015658
 highland_a,synth_cells,11346
 highland_a,timed_endpoints,14432
-highland_a,wire_length_um,388121
+highland_a,wire_length_um,388844
 highland_b,bench_decode_cycles,1200
 highland_b,bench_frame_interval_cycles,300
 highland_b,cell_area_um2,2433.9

@@ -23,53 +23,50 @@ inside a gapless packet stream put this lane and the lanes after it out of
 step, a frame whose start word ended the frame before it short took the
 saturation level in force when its slot freed, and a start word taken in
 the cycle in which a write that clears enable reached the core took that
-write's level. Runs clean-4 and clean-5 build every level on that RTL
-(runs/clean-4.rst, runs/clean-5.rst). Run clean-5 builds both tops again
-with three flow changes: the last ECO stage times the top's port paths
-against the reference registers that sign-off's one-corner sessions
-choose (747ebf1), and the route clean-up stage moves a setup path's load
-off a hold buffer that serves other loads too, routes again inside their
-pins' box the clock nets that go far round them (d26d165), and routes in
-a session of its own after a stop at a pin without an access point
-(862fbc9).
+write's level. Runs clean-4 to clean-6 build every level on that RTL
+(runs/clean-4.rst to runs/clean-6.rst). Run clean-6 builds both tops again
+from the floorplan, where the SRAMs' power grid now takes half the rows'
+halo (83b25dd): the rail of a row cut beside an SRAM had lain on that
+grid's edge and got no vias to its straps, which gave revision B 1.70% of
+static drop in run clean-5.
 
-**The mended RTL is signed off in revision A, not in revision B.**
-`decoder_a`, `decoder_b` and `highland_a` read SIGNOFF PASS. `highland_b`
-reads SIGNOFF FAIL on static IR drop alone: 1.70% on VSS against 1.6%, at
-the east end of one rail that the floorplan's grid leaves without vias to
-its straps beside an SRAM's halo, where revision B's clock tree put three
-buffers (Open misses). The mend is in the floorplan and needs both tops
-built again, so no release of the mended RTL is declared, and the table
-under Release 1.0 gives the released figures of run clean-1, on the RTL
-before the mends. Revision A's flat timing reads -3.1 ps on one input-port
-path that sign-off reads at +0.2 ps (Open misses).
+**The mended RTL is signed off in revision A, not yet in revision B.**
+`decoder_a`, `decoder_b` and `highland_a` read SIGNOFF PASS, and their
+`signoff run --release` runs read SIGNOFF PASS at commit 83b25dd (run
+clean-6). Revision A's flat timing, a miss of run clean-5, now passes.
+Revision B's run clean-6 was still in its last ECO stage when this was
+written (its ECO stage ended at setup -75.6 ps, hold -8.2 ps, in the
+flow's own figures), so its sign-off figures below are run clean-5's,
+SIGNOFF FAIL on static drop, and no release of the mended RTL is declared;
+the table under Release 1.0 gives the released figures of run clean-1, on
+the RTL before the mends.
 
-![highland_a, run clean-5](doc/images/highland_a_clean5.png)
+![highland_a, run clean-6](doc/images/highland_a_clean6.png)
 
 ![highland_b, run clean-5](doc/images/highland_b_clean5.png)
 
-*`highland_a` (upper, SIGNOFF PASS) and `highland_b` (lower, SIGNOFF FAIL on static drop) as run clean-5 left them at commit 862fbc9, drawn by scripts/layout_image.py from the final databases; the drop stands at the east end of the rail at y = 81.54 um, just under lane 1's reorder-buffer SRAM (`gen_lane[1].u_reorder.u_memory.macro`) at the east edge.*
+*`highland_a` (upper, SIGNOFF PASS, run clean-6 at commit 83b25dd) and `highland_b` (lower, SIGNOFF FAIL on static drop, run clean-5 at commit 862fbc9), drawn by scripts/layout_image.py from the final databases; B's drop stood at the east end of the rail at y = 81.54 um, just under lane 1's reorder-buffer SRAM (`gen_lane[1].u_reorder.u_memory.macro`) at the east edge.*
 
-| Target | Specification | Run clean-5 (RTL of e17573d; tops' flow of 862fbc9; partitions of run clean-4) |
+| Target | Specification | Runs clean-5 and clean-6 (RTL of e17573d; partitions of run clean-4; `highland_a` run clean-6 at 83b25dd; `highland_b` run clean-5 at 862fbc9) |
 |---|---|---|
-| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, run clean-4 at 2c30236 on the same database (its last ECO rounds and route clean-up, run again at 747ebf1 and 862fbc9, came out byte for byte the same) |
-| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, run clean-4 at 4368066 (DRC on 45 of 221 windows); its route clean-up at 862fbc9 took the database over unchanged |
-| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, at 862fbc9 (DRC on 228 of 1,140 windows) |
+| Sign-off, `decoder_a` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, run clean-4 at 2c30236 on the same database (its last ECO rounds and route clean-up, run again at 747ebf1 and 862fbc9, came out byte for byte the same); release run **SIGNOFF PASS**, 29, at 83b25dd (DRC on 50 of 247 windows) |
+| Sign-off, `decoder_b` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, run clean-4 at 4368066 (DRC on 45 of 221 windows); its route clean-up at 862fbc9 took the database over unchanged; release run **SIGNOFF PASS**, 29, at 83b25dd |
+| Sign-off, `highland_a` | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, run clean-6 at 83b25dd (DRC on 228 of 1,140 windows); release run **SIGNOFF PASS**, 30 |
 | Sign-off, `highland_b` | SIGNOFF PASS | **SIGNOFF FAIL** at 862fbc9, 28 passed, failed: ir (VSS 1.70% against 1.6%); at 747ebf1 it also failed clocks (137.8 ps of clock slew at TT on one leaf net routed 135.7 um for a 13.2 um box), which the route clean-up of d26d165 mended |
-| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps; `decoder_b` setup +20.5 ps, hold +3.9 ps; `highland_a` setup +0.2 ps (`llr_start` to `llr_ready_reg`), hold +3.9 ps; `highland_b` setup +10.0 ps, hold +5.8 ps |
-| Static IR drop, top share | at most 1.6% | `highland_a` pass; `highland_b` **1.70%** (VSS, 11.9 mV) |
+| Setup and hold at SS and FF | slack at least 0 | `decoder_a` setup +16.5 ps, hold +0.8 ps; `decoder_b` setup +20.5 ps, hold +3.9 ps; `highland_a` setup +15.7 ps (`llr_start` to `llr_ready_reg`), hold +4.4 ps (FF); `highland_b` (clean-5) setup +10.0 ps, hold +5.8 ps |
+| Static IR drop, top share | at most 1.6% | `highland_a` 0.61% (VSS, 4.3 mV); `highland_b` **1.70%** (VSS, 11.9 mV, run clean-5) |
 | Frame time and interval (bench, through the top's RTL) | 1,200 and 300 cycles | 1,200 and 300 (sign-off bench at every level) |
-| Frame time and interval on the final netlists (`make frame-time-a`, `make frame-time-b`) | 1,200 and 300 cycles | 1,200 and 300 in both revisions, BENCH PASS |
-| Flat timing across the hierarchy (own script) | slack at least 0 | A: func setup **-3.1 ps** (SS, `llr_start` to `llr_ready_reg`), hold +14.4 ps (SS), +3.9 ps (FF); shift setup +456.4 ps, hold +25.4 ps (SS), +3.9 ps (FF). B: func setup +10.0 ps, hold +13.4 ps (SS), +3.9 ps (FF); shift setup +455.7 ps, hold +30.5 ps (SS), +5.8 ps (FF) |
-| Top's clock tree against the partitions (own script) | within 30 ps | pass in both: A register skew 50.6 ps (SS), 37.9 ps (FF), partitions -21.4 to +12.6 ps at SS, +10.9 to +13.7 ps at FF; B 38.5 ps (SS), 44.1 ps (FF), partitions -28.6 to -1.1 ps at SS, -1.2 to +12.3 ps at FF |
+| Frame time and interval on the final netlists (`make frame-time-a`, `make frame-time-b`) | 1,200 and 300 cycles | 1,200 and 300 in both revisions, BENCH PASS (A run clean-6, B run clean-5) |
+| Flat timing across the hierarchy (own script) | slack at least 0 | A (clean-6): pass, func setup +18.0 ps, hold +14.4 ps (SS), +4.4 ps (FF); shift setup +455.8 ps, hold +25.4 ps (SS), +4.4 ps (FF). B (clean-5): func setup +10.0 ps, hold +13.4 ps (SS), +3.9 ps (FF); shift setup +455.7 ps, hold +30.5 ps (SS), +5.8 ps (FF) |
+| Top's clock tree against the partitions (own script) | within 30 ps | pass in both: A (clean-6) register skew 53.0 ps (SS), 37.8 ps (FF), partitions -19.5 to -1.8 ps at SS, -0.5 to +14.9 ps at FF; B (clean-5) 38.5 ps (SS), 44.1 ps (FF), partitions -28.6 to -1.1 ps at SS, -1.2 to +12.3 ps at FF |
 | Scan chains, revision A (own flush simulation) | every chain shifts | `highland_a` 20 chains, 40,816 flops with the partitions, pass |
-| Utilization of the tops (own script) | 50% in A, 54% in B | **45.0%** and **47.3%**, the listed misses |
-| SLVT share | at most 32% | `highland_a` 4.0%, `highland_b` 4.2%, partitions 0.3% |
+| Utilization of the tops (own script) | 50% in A, 54% in B | **44.9%** (clean-6) and **47.3%** (clean-5), the listed misses |
+| SLVT share | at most 32% | `highland_a` 4.1% (clean-6), `highland_b` 4.2% (clean-5), partitions 0.3% |
 | Register clock skew, partitions (own script) | at most 60 ps | `decoder_a` 33.0 ps (SS); `decoder_b` 50.6 ps (SS) |
 | Utilization, partitions (own script) | 51% in A, 55% in B | 51.8% and 55.0% |
-| B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 67 west, 63 south and 83 east pins exact; the four flags keep their layer and x on B's north edge |
-| B's netlists against A's (`make revision-match`) | equivalent | `decoder_b` against `decoder_a`: 29,589 of 29,589 points proven (run clean-4); `highland_b` against `highland_a`: 10,488 of 10,488 proven |
-| Hand-off views against the layout (`make handoff-check-a`, `handoff-check-b`) | agree | agree in both revisions: pins of the LEF, GDS and database, and the model within 2 ps of flat timing on every other port (scan ports within 100 ps); listings runs/highland_a-handoff-6.txt and runs/highland_b-handoff-5.txt |
+| B's pins against A's (own script) | exact on the kept edges | run clean-5: all 160 partition pins and the top's 67 west, 63 south and 83 east pins exact; the four flags keep their layer and x on B's north edge |
+| B's netlists against A's (`make revision-match`) | equivalent | `decoder_b` against `decoder_a`: 29,589 of 29,589 points proven (run clean-4); `highland_b` against `highland_a`: 10,488 of 10,488 proven (run clean-5) |
+| Hand-off views against the layout (`make handoff-check-a`, `handoff-check-b`) | agree | agree in both revisions: pins of the LEF, GDS and database, and the model within 2 ps of flat timing on every other port (scan ports within 100 ps); listings runs/highland_a-handoff-7.txt (clean-6) and runs/highland_b-handoff-5.txt (clean-5) |
 
 ## Release 1.0
 
@@ -129,7 +126,7 @@ use them.
 | SLVT share of cells | at most 32% | 0.3% (`decoder_a`, `decoder_b`), 3.5% (`highland_a`), 4.1% (`highland_b`) | clean-1 |
 | Utilization, revision A (own script) | 51% partition, 50% top | 51.7% partition; top **44.9%**, a miss (see Open misses) | clean-1 |
 | Utilization, revision B (own script) | 55% partition, 54% top | partition **56.0%** (56.02%), 1.02 points over; top **47.4%**; both misses (see Open misses) | clean-1 |
-| B's pins against A's (own script) | exact on the kept edges | all 160 partition pins and the top's 67 west, 63 south and 83 east pins exact; the four flags keep their layer and x on B's north edge | clean-1 |
+| B's pins against A's (own script) | exact on the kept edges | run clean-5: all 160 partition pins and the top's 67 west, 63 south and 83 east pins exact; the four flags keep their layer and x on B's north edge | clean-1 |
 | B's netlists against A's (own proof, `make revision-match`, scan enable held off) | equivalent at every level | `decoder_b` against `decoder_a`: 29,589 of 29,589 compared points proven; `highland_b` against `highland_a` (partition netlist as a block): 10,458 of 10,458 proven, with 37 registers that differ only in drive strength | clean-1, 9a86316 |
 | Die area, goal of the specification | `decoder_a` 22,620, `decoder_b` 21,110, `highland_a` 108,000, `highland_b` 100,880 um2 at most | 22,339, 20,710, 107,917 and 100,427 um2; the sign-off goals pass at every level | clean-1 |
 | Channels between partitions | at most 10 um | outer channels 3.24 um, middle channel 5.45 um | highland_a-route-7, c9b64f2 (floorplan unchanged since) |
@@ -160,13 +157,12 @@ which took `decoder_b`'s register skew from 82.5 ps to 57.0 ps.
 
 ## Open misses
 
-Each miss below stands in `signoff/pending` with its figure, but the flat-timing miss, which the project's own script reports and sign-off does not. Run clean-5 closed run clean-4's setup miss of `highland_a` at sign-off (-3.0 ps, now +0.2 ps) and revision B's clock slew miss of its first sign-off (137.8 ps at TT against 60 ps).
+Each miss below stands in `signoff/pending` with its figure. Run clean-5 closed run clean-4's setup miss of `highland_a` at sign-off (-3.0 ps, then +0.2 ps) and revision B's clock slew miss of its first sign-off (137.8 ps at TT against 60 ps); run clean-6 closed revision A's flat-timing miss of run clean-5 (-3.1 ps, now +18.0 ps) and gives the mend of revision B's drop, whose layout was not yet signed off when this was written.
 
 | Miss | Best figure | Cause |
 |---|---|---|
-| Utilization of both tops (own script) | 45.0% in A (runs clean-3 to clean-5) and 47.6% in B (run clean-2, 4fce384; 47.3% in run clean-5) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Static IR drop of `highland_b` (sign-off, `highland_b:ir`) | 1.70% on VSS against 1.6%, 11.9 mV at `clkbuf_0_clk_tree_1_1_1_0_0_tap_net` (run clean-5, 862fbc9); 0.51% in run clean-1 | The core grid leaves out the vias from a rail to the M5 straps where the rail lies inside an SRAM's halo, while the row under it keeps its cells: 4 VSS crossings at y = 81.54 um from x = 556.7 to 563.2 um, and 16 VDD crossings at y = 86.67 um in the west column, in both revisions. That stretch of the VSS rail is fed from x = 554.5 um alone, and revision B's clock tree put three buffers at its end; every other row stays under 2.9 mV. Vias on those rails, or no rows under the halo, need both tops built again from the floorplan (runs/clean-5.rst). |
-| Flat timing of revision A, func setup at SS (own script) | -3.1 ps on `llr_start` to `llr_ready_reg` (run clean-5); sign-off reads the same path at +0.2 ps | The flat analysis counts the port budgets from the register nearest the mean clock arrival of every register, the partitions' among them (there `u_decoder0/app_memory.bank[0].memory.write_data[122]_reg`), and sign-off from the top's 2,828 alone. The path enters through two hold buffers in series ahead of the input buffer (`hold4882`, `hold2722`, 46.5 ps at SS), which the route clean-up's rule, for a hold buffer that also serves other loads, does not take. |
+| Utilization of both tops (own script) | 45.0% in A (runs clean-3 to clean-5; 44.9% in run clean-6) and 47.6% in B (run clean-2, 4fce384; 47.3% in run clean-5) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
+| Static IR drop of `highland_b` (sign-off, `highland_b:ir`) | 1.70% on VSS against 1.6%, 11.9 mV at `clkbuf_0_clk_tree_1_1_1_0_0_tap_net` (run clean-5, 862fbc9); 0.51% in run clean-1 | The core grid left out the vias from a rail to the M5 straps where the rail lay on the edge of an SRAM's macro grid, while the row under it kept its cells: 4 VSS crossings at y = 81.54 um from x = 556.7 to 563.2 um, and 16 VDD crossings at y = 86.67 um in the west column, in both revisions, and revision B's clock tree put three buffers at the unfed end of the VSS stretch. Commit 83b25dd gives the SRAMs' grid half the rows' halo, and its floorplans leave no crossing without vias (runs/clean-6.rst); revision B's run clean-6 on it had not reached sign-off when this was written, so the row stays. |
 
 Three different attempts missed the tops' utilization:
 
@@ -203,14 +199,15 @@ Known weaknesses, none of which changes a released figure:
 
 * The hand-off SDC of each mode is written from the flow's session with
   both corners loaded, so its port budgets count from the register that
-  that session takes as nearest the mean clock arrival; read alone with
-  the partition's model, revision A's func SDC gives setup -3.1 ps at SS,
-  where sign-off, which chooses the register one corner at a time, reads
-  +0.2 ps (`make handoff-check-a`, run clean-5).
-* `highland_a` passes sign-off setup at SS by 0.2 ps (run clean-5), on
-  `llr_start` to `llr_ready_reg`, whose input passes two hold buffers in
-  series; the flow read the route clean-up's database at +13.7 ps in its
-  own port budgets.
+  that session takes as nearest the mean clock arrival, not the one that
+  sign-off chooses one corner at a time; read alone with the partition's
+  model, revision A's func SDC gave setup -3.1 ps at SS in run clean-5,
+  where sign-off read +0.2 ps, and +16.3 ps in run clean-6, where
+  sign-off read +15.7 ps (`make handoff-check-a`).
+* `highland_a`'s worst setup path at SS is `llr_start` to
+  `llr_ready_reg` in runs clean-4 to clean-6 (-3.0, +0.2 and +15.7 ps at
+  sign-off): the input passes some ten gates to the register, and its
+  margin has moved by up to 15 ps from run to run of the same RTL.
 * The route clean-up moves a load off a hold buffer when the hold through
   it reads at least 5 ps on placement estimates of the changed nets; the
   move in revision A read 6.6 ps there, and sign-off read the level's hold
