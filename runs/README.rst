@@ -76,7 +76,7 @@ highland_b-clean-5a   747ebf1  sign-off, FAIL  +10.0     0        +3.2    0     
 highland_a-clean-5    862fbc9  sign-off        +0.2      0        +3.9    0         0       2,462
 highland_b-clean-5    862fbc9  sign-off, FAIL  +10.0     0        +5.8    0         0       2,434
 highland_a-clean-6    83b25dd  sign-off        +15.7     0        +4.4    0         0       2,453
-highland_b-clean-6    83b25dd  ECO stage       -75.6     -78.3    -8.2    0         -       -
+highland_b-clean-6    83b25dd  last ECO, stop  -75.6     -78.3    -8.2    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:

@@ -122,3 +122,22 @@ the mark of a long wire on a weak driver; the other two misses are
 -2.0 and -0.8 ps. Round 1 of the last ECO stage stopped in its detailed
 route on ``decoder_llr_data[132]_reg/SE`` without an access point
 (DRT-1231) and went on in a session of its own, as the stage does.
+The session of its own stopped again, on
+``gen_lane[3].reorder_status[5]_reg/SE`` (DRT-1231), and the third
+session's route came down to 13 violations by its 21st iteration and
+held them through the guide-tile iterations that followed, the 23rd of
+which took 24 minutes. Neither stopped pin stands beside an SRAM
+(``decoder_llr_data[132]_reg`` at x = 270.1 um, y = 6.75 um in the south
+strip; ``gen_lane[3].reorder_status[5]_reg`` at x = 549.4 um, y = 23.49
+um in the east column, 25 um below the lowest reorder-buffer SRAM), so the
+new vias are not their cause; the cause was not analysed further. The
+route was not converging and the session's time was running out, so the
+run was stopped at 20:46 UTC, in round 1 of the last ECO stage.
+
+What this run leaves open: revision B's layout on the mended floorplan
+has no sign-off; its recorded sign-off stays run clean-5's, SIGNOFF FAIL
+on static drop, and ``highland_b:ir`` stays in signoff/pending. Since not
+every level passes, no release is declared, though the release runs of
+``decoder_a``, ``decoder_b`` and ``highland_a`` read SIGNOFF PASS. The
+next run of revision B starts from its ECO stage's database,
+``build/highland_b/6_eco.odb`` of commit 83b25dd.

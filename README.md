@@ -34,10 +34,12 @@ static drop in run clean-5.
 `decoder_a`, `decoder_b` and `highland_a` read SIGNOFF PASS, and their
 `signoff run --release` runs read SIGNOFF PASS at commit 83b25dd (run
 clean-6). Revision A's flat timing, a miss of run clean-5, now passes.
-Revision B's run clean-6 was still in its last ECO stage when this was
-written (its ECO stage ended at setup -75.6 ps, hold -8.2 ps, in the
-flow's own figures), so its sign-off figures below are run clean-5's,
-SIGNOFF FAIL on static drop, and no release of the mended RTL is declared;
+Revision B's run clean-6 was stopped in round 1 of its last ECO stage,
+whose detailed route, started again after two stops at pins without an
+access point, held 13 violations through iteration after iteration (its
+ECO stage had ended at setup -75.6 ps, hold -8.2 ps, in the flow's own
+figures). So its sign-off figures below are run clean-5's, SIGNOFF FAIL
+on static drop, and no release of the mended RTL is declared;
 the table under Release 1.0 gives the released figures of run clean-1, on
 the RTL before the mends.
 
@@ -157,12 +159,12 @@ which took `decoder_b`'s register skew from 82.5 ps to 57.0 ps.
 
 ## Open misses
 
-Each miss below stands in `signoff/pending` with its figure. Run clean-5 closed run clean-4's setup miss of `highland_a` at sign-off (-3.0 ps, then +0.2 ps) and revision B's clock slew miss of its first sign-off (137.8 ps at TT against 60 ps); run clean-6 closed revision A's flat-timing miss of run clean-5 (-3.1 ps, now +18.0 ps) and gives the mend of revision B's drop, whose layout was not yet signed off when this was written.
+Each miss below stands in `signoff/pending` with its figure. Run clean-5 closed run clean-4's setup miss of `highland_a` at sign-off (-3.0 ps, then +0.2 ps) and revision B's clock slew miss of its first sign-off (137.8 ps at TT against 60 ps); run clean-6 closed revision A's flat-timing miss of run clean-5 (-3.1 ps, now +18.0 ps) and gives the mend of revision B's drop, whose layout has not reached sign-off (run clean-6 stopped in its last ECO stage).
 
 | Miss | Best figure | Cause |
 |---|---|---|
 | Utilization of both tops (own script) | 45.0% in A (runs clean-3 to clean-5; 44.9% in run clean-6) and 47.6% in B (run clean-2, 4fce384; 47.3% in run clean-5) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Static IR drop of `highland_b` (sign-off, `highland_b:ir`) | 1.70% on VSS against 1.6%, 11.9 mV at `clkbuf_0_clk_tree_1_1_1_0_0_tap_net` (run clean-5, 862fbc9); 0.51% in run clean-1 | The core grid left out the vias from a rail to the M5 straps where the rail lay on the edge of an SRAM's macro grid, while the row under it kept its cells: 4 VSS crossings at y = 81.54 um from x = 556.7 to 563.2 um, and 16 VDD crossings at y = 86.67 um in the west column, in both revisions, and revision B's clock tree put three buffers at the unfed end of the VSS stretch. Commit 83b25dd gives the SRAMs' grid half the rows' halo, and its floorplans leave no crossing without vias (runs/clean-6.rst); revision B's run clean-6 on it had not reached sign-off when this was written, so the row stays. |
+| Static IR drop of `highland_b` (sign-off, `highland_b:ir`) | 1.70% on VSS against 1.6%, 11.9 mV at `clkbuf_0_clk_tree_1_1_1_0_0_tap_net` (run clean-5, 862fbc9); 0.51% in run clean-1 | The core grid left out the vias from a rail to the M5 straps where the rail lay on the edge of an SRAM's macro grid, while the row under it kept its cells: 4 VSS crossings at y = 81.54 um from x = 556.7 to 563.2 um, and 16 VDD crossings at y = 86.67 um in the west column, in both revisions, and revision B's clock tree put three buffers at the unfed end of the VSS stretch. Commit 83b25dd gives the SRAMs' grid half the rows' halo, and its floorplans leave no crossing without vias (runs/clean-6.rst); revision B's run clean-6 on it was stopped in its last ECO stage, whose detailed route did not converge, so the row stays. |
 
 Three different attempts missed the tops' utilization:
 
