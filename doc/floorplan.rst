@@ -600,7 +600,10 @@ driver. The east column's output select reached its 194 loads through 13
 buffers in series, and the ring reset its 156 through 21. The stage opens
 the scan enable's group nets, kept from repair since placement, to repair.
 A detailed route that stops on a pin without an access point (DRT-1231)
-takes up that cell's nets, gives them new guides and routes again. The
+goes on in a session of its own from the database as it stood before the
+route, which takes up every signal net, keeps the clock nets' wires and
+routes on the round's guides: taking up only that cell's nets had led to a
+second stop and then to a route that did not converge (run clean-6). The
 rounds' incremental global routes keep no reserve of tracks: with the
 flow's 15% they found revision B's south strip and east column full and
 sent the nets that they routed again up to 390 um round (run

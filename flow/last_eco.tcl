@@ -161,36 +161,47 @@ proc upsize_slow_drivers {margin} {
   }
 }
 
-# Take up the nets of the cells whose pins the detailed router found without an access point (DRT-1231), inside an
-# incremental global route, so that they get new guides
-proc release_pins {pin_names} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach pin_name $pin_names {
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "Last ECO: the route stopped on $pin_name, whose cell is not in the design" }
-    set nets [dict keys [signal_nets [list $inst]]]
-    puts "Last ECO: $pin_name had no access point; [llength $nets] nets of [$inst getName] routed again"
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      $term disconnect
-      $term connect $net
+# Take up the wires of every signal net, keeping the guides of the round's incremental global route, so that the
+# detailed router routes them all as the ECO stage's route does. An incremental route that stops on a pin without an
+# access point (DRT-1231) stops again on another pin once that pin's nets are taken up: revision B's round 1 stopped
+# on decoder_llr_data[132]_reg/SE, then on gen_lane[3].reorder_status[5]_reg/SE, and the third session held 13
+# violations from its 21st iteration on, at up to 24 minutes an iteration (run clean-6). The ECO stage routes every
+# signal net again for the same reason: its incremental route stopped so on decoder_a, and with that pin's net taken
+# up stalled at 1,556 violations, while the complete route ended clean (runs decoder_a-eco-1 and decoder-eco-2).
+# Clock nets keep their wires, since the top's tree was balanced and timed on them; a clock net that the round
+# changed has none and is routed with the rest.
+proc release_signal_nets {} {
+  set names {}
+  set unguided {}
+  set clock_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+      continue
     }
-    destroy_wires $nets
+    if {![llength [$net getGuides]]} {
+      if {[$net getWire] ne "NULL"} { lappend unguided [$net getName] }
+      continue
+    }
+    lappend names [$net getName]
   }
-  global_route -end_incremental -allow_congestion
+  if {[llength $unguided]} {
+    error "Last ECO: [llength $unguided] routed signal nets have no guides to be routed again on, such as\
+      [lindex $unguided 0]"
+  }
+  destroy_wires $names
+  puts "Last ECO: [llength $names] signal nets taken up and routed again on their guides; $clock_nets clock nets\
+    keep their wires"
 }
 
 # Detailed route of a round, then fill, write, extract and time it. The database stands written as it was before
 # the route. When the router stops on a pin without an access point (DRT-1231), the round goes on in a session of
-# its own from that database, with the pin's cell's nets taken up. A second detailed route in the same session, as
-# the ECO stage's procedure runs it, ended its first pass on revision B's round 1 at 17,159 violations and stalled at
+# its own from that database, with every signal net taken up. A second detailed route in the same session, as the
+# ECO stage's procedure runs it, ended its first pass on revision B's round 1 at 17,159 violations and stalled at
 # 2,760 after 32 (run clean-1; run highland_a-last-eco-3 stalled at 238 and 365 so); in a session of its own the
-# same route ended its first pass at 5,943 and its fifth at 57 (scratch run from run clean-1's database). A third
-# stop fails the stage.
+# same route ended its first pass at 5,943 and its fifth at 57 (scratch run from run clean-1's database). A stop in
+# that session fails the stage.
 proc route_round {round output pin_names} {
   global build_dir
   set report $build_dir/${output}_drc.rpt
@@ -199,13 +210,13 @@ proc route_round {round output pin_names} {
   set failed [catch {detailed_route -output_drc $report -droute_end_iter 32 -drc_report_iter_step 8 -verbose 1} message]
   set text [utl::teeStringEnd]
   if {$failed} {
-    if {[llength $pin_names] >= 2 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    if {[llength $pin_names] || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
       error "Last ECO: detailed route stopped: $message"
     }
     lappend pin_names $pin_name
     puts "Last ECO: detailed route stopped on $pin_name without an access point; round $round goes on in a session of\
-      its own"
-    set log $build_dir/logs/last_eco_${round}_restart[llength $pin_names]
+      its own that routes every signal net again"
+    set log $build_dir/logs/last_eco_${round}_restart
     set ::env(ECO_NO_ACCESS) $pin_names
     set status [catch {exec openroad -no_init -exit -threads $::env(THREADS) -log $log.log flow/lib/stage.tcl \
       > $log.out 2>@1} result]
@@ -378,12 +389,11 @@ set round $::env(ECO_ROUND)
 lassign [dict get {1 {6_eco 7_1_eco} 2 {7_1_eco 7_2_eco}} $round] source output
 
 # A session that routes a round again after a stop on a pin without an access point starts from the round's
-# database as it stood before the route
+# database as it stood before the route, with its guides
 if {[info exists ::env(ECO_NO_ACCESS)]} {
   load_design $build_dir/${output}_unrouted.odb 1
   set_flow_routing
-  set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
-  release_pins $::env(ECO_NO_ACCESS)
+  release_signal_nets
   route_round $round $output $::env(ECO_NO_ACCESS)
   exit
 }

@@ -151,9 +151,12 @@ nets up to 390 um round with it), sizes up the drivers whose extracted
 nets come within the slew margin, and leaves buffers in place in its setup
 repair (run clean-1, commit 4d2c4be). When its detailed route stops on a
 pin without an access point (DRT-1231), it routes again in a session of
-its own from the database as it stood before the route (commit 6078f05):
-the same route restarted in the same session had stalled at 2,760
-violations. In the partitions the clock ECO delays a register on a clock
+its own from the database as it stood before the route (commit 6078f05),
+since the same route restarted in the same session had stalled at 2,760
+violations, and that session takes up every signal net and routes it on
+the round's guides, since taking up only the stopped pin's nets led
+revision B's round 1 to a second stop and then to a route that held 13
+violations through iteration after iteration (run clean-6). In the partitions the clock ECO delays a register on a clock
 net that also feeds other clock buffers at its own pin (commit c53ec92),
 which took `decoder_b`'s register skew from 82.5 ps to 57.0 ps.
 
@@ -245,9 +248,12 @@ Known weaknesses, none of which changes a released figure:
   partitions' final setup is what the extracted layout gives, with no
   repair on it (+13.1 ps at the final stage fell to -32.9 ps in runs
   decoder_b-cut-1 and decoder_b-cut-2).
-* A detailed route that stops on a pin without an access point (DRT-1231)
-  is started again from the beginning in a session of its own, which cost
-  35 minutes in `highland_b`; the cause at those pins was not analysed.
+* A detailed route of the last ECO stage that stops on a pin without an
+  access point (DRT-1231) is started again in a session of its own that
+  routes every signal net, which costs about a complete detailed route; the
+  cause at those pins (the scan-enable, scan and data inputs of registers,
+  some on nets that the round had not touched) was not analysed, and the
+  route clean-up still takes up only the stopped pin's nets.
 * The release build of run clean-1 took five passes of `make signoff` in
   one build folder; one uninterrupted pass at the release commit has not
   been run.
