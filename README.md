@@ -23,25 +23,33 @@ inside a gapless packet stream put this lane and the lanes after it out of
 step, a frame whose start word ended the frame before it short took the
 saturation level in force when its slot freed, and a start word taken in
 the cycle in which a write that clears enable reached the core took that
-write's level. Runs clean-4 to clean-6 build every level on that RTL
-(runs/clean-4.rst to runs/clean-6.rst). Run clean-6 builds both tops again
+write's level. Runs clean-4 to clean-7 build every level on that RTL
+(runs/clean-4.rst to runs/clean-7.rst). Run clean-6 builds both tops again
 from the floorplan, where the SRAMs' power grid now takes half the rows'
 halo (83b25dd): the rail of a row cut beside an SRAM had lain on that
 grid's edge and got no vias to its straps, which gave revision B 1.70% of
 static drop in run clean-5.
 
-**The mended RTL is signed off in revision A, not yet in revision B.**
-`decoder_a`, `decoder_b` and `highland_a` read SIGNOFF PASS, and their
-`signoff run --release` runs read SIGNOFF PASS at commit 83b25dd (run
-clean-6). Revision A's flat timing, a miss of run clean-5, now passes.
-Revision B's run clean-6 was stopped in round 1 of its last ECO stage,
-whose detailed route, started again after two stops at pins without an
-access point, held 13 violations through iteration after iteration (its
-ECO stage had ended at setup -75.6 ps, hold -8.2 ps, in the flow's own
-figures). So its sign-off figures below are run clean-5's, SIGNOFF FAIL
-on static drop, and no release of the mended RTL is declared;
-the table under Release 1.0 gives the released figures of run clean-1, on
-the RTL before the mends.
+**Revision B is not signed off with the mended RTL, and no release of it
+is declared; release 1.0 at commit 9a86316 is the only release, and it has
+the four defects.** The last finished layout of each level: `decoder_a`
+and `decoder_b`, run clean-4 (commits 2c30236 and 4368066), SIGNOFF PASS,
+with release runs SIGNOFF PASS at commit 83b25dd; `highland_a`, run
+clean-6 at commit 83b25dd, SIGNOFF PASS and its release run SIGNOFF PASS,
+its flat timing passing; `highland_b`, run clean-5 at commit 862fbc9,
+SIGNOFF FAIL on static drop alone (1.70% against the top's 1.6% share).
+Revision B's run clean-6, on the floorplan that mends that drop, was
+stopped in round 1 of its last ECO stage, whose detailed route stopped
+twice on pins without an access point and then held 13 violations
+through iteration after iteration (its ECO stage had ended at setup
+-75.6 ps, hold -8.2 ps, in the flow's own figures). Commit 18301b3 routes
+every signal net again after such a stop. Run clean-7 builds every level
+at that commit from an empty build folder: the partitions came out with
+run clean-4's figures and byte for byte its netlists, and both tops were
+still being built when this was written (runs/clean-7.rst). The table
+below gives each level's last finished figures; the table under Release
+1.0 gives the released figures of run clean-1, on the RTL before the
+mends.
 
 ![highland_a, run clean-6](doc/images/highland_a_clean6.png)
 
@@ -154,20 +162,20 @@ pin without an access point (DRT-1231), it routes again in a session of
 its own from the database as it stood before the route (commit 6078f05),
 since the same route restarted in the same session had stalled at 2,760
 violations, and that session takes up every signal net and routes it on
-the round's guides, since taking up only the stopped pin's nets led
-revision B's round 1 to a second stop and then to a route that held 13
-violations through iteration after iteration (run clean-6). In the partitions the clock ECO delays a register on a clock
-net that also feeds other clock buffers at its own pin (commit c53ec92),
+the round's guides (commit 18301b3), since taking up only the stopped
+pin's nets led revision B's round 1 to a second stop and then to a route
+that held 13 violations through iteration after iteration (run clean-6).
+In the partitions the clock ECO delays a register on a clock net that also feeds other clock buffers at its own pin (commit c53ec92),
 which took `decoder_b`'s register skew from 82.5 ps to 57.0 ps.
 
 ## Open misses
 
-Each miss below stands in `signoff/pending` with its figure. Run clean-5 closed run clean-4's setup miss of `highland_a` at sign-off (-3.0 ps, then +0.2 ps) and revision B's clock slew miss of its first sign-off (137.8 ps at TT against 60 ps); run clean-6 closed revision A's flat-timing miss of run clean-5 (-3.1 ps, now +18.0 ps) and gives the mend of revision B's drop, whose layout has not reached sign-off (run clean-6 stopped in its last ECO stage).
+Each miss below stands in `signoff/pending` with its figure. Run clean-5 closed run clean-4's setup miss of `highland_a` at sign-off (-3.0 ps, then +0.2 ps) and revision B's clock slew miss of its first sign-off (137.8 ps at TT against 60 ps); run clean-6 closed revision A's flat-timing miss of run clean-5 (-3.1 ps, now +18.0 ps) and gives the mend of revision B's drop, whose layout has not reached sign-off (run clean-6 stopped in its last ECO stage, and run clean-7 had not reached it).
 
 | Miss | Best figure | Cause |
 |---|---|---|
 | Utilization of both tops (own script) | 45.0% in A (runs clean-3 to clean-5; 44.9% in run clean-6) and 47.6% in B (run clean-2, 4fce384; 47.3% in run clean-5) against 50% and 54% | The top's free area is made of minimums. The outer channels are at 3.24 um (two rows between the partitions' halos), the south strip is held at 7.02 um for about 300 stream nets that cross it against some 370 horizontal tracks, the west column holds only its hold-buffer room, and the middle channel needs 5.45 um for the ring node, counters and snapshot. The goal outlines were sized from the top cells of runs highland_a-route-2 and highland_b-route-2 (2,788 and 2,861 um2), and the repaired tops need 2,449 and 2,423 um2 (run clean-1). |
-| Static IR drop of `highland_b` (sign-off, `highland_b:ir`) | 1.70% on VSS against 1.6%, 11.9 mV at `clkbuf_0_clk_tree_1_1_1_0_0_tap_net` (run clean-5, 862fbc9); 0.51% in run clean-1 | The core grid left out the vias from a rail to the M5 straps where the rail lay on the edge of an SRAM's macro grid, while the row under it kept its cells: 4 VSS crossings at y = 81.54 um from x = 556.7 to 563.2 um, and 16 VDD crossings at y = 86.67 um in the west column, in both revisions, and revision B's clock tree put three buffers at the unfed end of the VSS stretch. Commit 83b25dd gives the SRAMs' grid half the rows' halo, and its floorplans leave no crossing without vias (runs/clean-6.rst); revision B's run clean-6 on it was stopped in its last ECO stage, whose detailed route did not converge, so the row stays. |
+| Static IR drop of `highland_b` (sign-off, `highland_b:ir`) | 1.70% on VSS against 1.6%, 11.9 mV at `clkbuf_0_clk_tree_1_1_1_0_0_tap_net` (run clean-5, 862fbc9); 0.51% in run clean-1 | The core grid left out the vias from a rail to the M5 straps where the rail lay on the edge of an SRAM's macro grid, while the row under it kept its cells: 4 VSS crossings at y = 81.54 um from x = 556.7 to 563.2 um, and 16 VDD crossings at y = 86.67 um in the west column, in both revisions, and revision B's clock tree put three buffers at the unfed end of the VSS stretch. Commit 83b25dd gives the SRAMs' grid half the rows' halo, and its floorplans leave no crossing without vias (runs/clean-6.rst); revision B's run clean-6 on it was stopped in its last ECO stage, whose detailed route did not converge; commit 18301b3 routes every signal net again after such a stop, and run clean-7 on it had not reached that stage, so the row stays. |
 
 Three different attempts missed the tops' utilization:
 
@@ -254,6 +262,12 @@ Known weaknesses, none of which changes a released figure:
   cause at those pins (the scan-enable, scan and data inputs of registers,
   some on nets that the round had not touched) was not analysed, and the
   route clean-up still takes up only the stopped pin's nets.
+* From an empty build folder on the machine of run clean-7 (15 cores at
+  2.0 GHz) the partitions took 4 h 14 min to their views, about twice run
+  clean-1's stage times, and revision B's top took over five hours more
+  in run clean-6, so a release build does not fit in one working session
+  of the flow's machine and needs its build folder to survive between
+  sessions.
 * The release build of run clean-1 took five passes of `make signoff` in
   one build folder; one uninterrupted pass at the release commit has not
   been run.
