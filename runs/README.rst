@@ -77,6 +77,10 @@ highland_a-clean-5    862fbc9  sign-off        +0.2      0        +3.9    0     
 highland_b-clean-5    862fbc9  sign-off, FAIL  +10.0     0        +5.8    0         0       2,434
 highland_a-clean-6    83b25dd  sign-off        +15.7     0        +4.4    0         0       2,453
 highland_b-clean-6    83b25dd  last ECO, stop  -75.6     -78.3    -8.2    0         -       -
+decoder_a-clean-7     18301b3  route clean-up  +16.5     0        +3.4    0         -       -
+decoder_b-clean-7     18301b3  route clean-up  +20.5     0        +3.1    0         -       -
+highland_a-clean-7    18301b3  global route    -7.0      -7.0     +2.4    0         -       -
+highland_b-clean-7    18301b3  global route    -3.2      -16.3    -5.5    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -125,3 +129,7 @@ Records:
   clean-up of run clean-4), highland_a-clean-5 and highland_b-clean-5
 * :doc:`clean-6`, both tops built again from the floorplan with the SRAM grid's halo at half the rows' halo,
   which covers highland_a-clean-6 and highland_b-clean-6, and the partitions' release runs
+* :doc:`clean-7`, every level built again from an empty build folder with the last ECO stage routing every
+  signal net after a stopped route, which covers decoder_a-clean-7 and decoder_b-clean-7 (flow's own figures
+  after the route clean-up, equal to run clean-4's) and highland_a-clean-7 and highland_b-clean-7, stopped in
+  their detailed routes at the end of the working session

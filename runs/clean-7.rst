@@ -61,8 +61,10 @@ and views. The flow's figures equal run clean-4's at every stage::
     decoder_b  Timing last_eco_1: setup WNS 20.5 ps, TNS 0.0 ps, hold WNS 3.1 ps
     decoder_b  Timing last_eco_2: setup WNS 20.5 ps, TNS 0.0 ps, hold WNS 3.1 ps
 
-Neither partition's last ECO route stopped, so the changed path did not
-run. The final netlists are byte for byte those that the hand-off
+Global routing had no overflow, and the route clean-up found no
+violation, no pin over the slew limit and no load to move off a hold
+buffer in either partition, and took the database over. Neither
+partition's last ECO route stopped, so the changed path did not run. The final netlists are byte for byte those that the hand-off
 listings of runs clean-6 and clean-5 name: ``decoder_a``'s
 ``7_eco.v`` 12,070,549 bytes, SHA-256 beginning 6398d9b4e5bbdd60
 (runs/highland_a-handoff-7.txt), ``decoder_b``'s 11,760,968 bytes,
@@ -89,7 +91,18 @@ run clean-6's figures::
     highland_a  Timing place: setup WNS 2.7 ps, TNS 0.0 ps, hold WNS -14.8 ps
     highland_b  Timing place: setup WNS 12.1 ps, TNS 0.0 ps, hold WNS -14.3 ps
 
-STOP_NOTE
+and so did their clock trees and global routes::
+
+    highland_a  Timing cts: setup WNS 14.4 ps, TNS 0.0 ps, hold WNS 1.6 ps
+    highland_a  Timing global_route: setup WNS -7.0 ps, TNS -7.0 ps, hold WNS 2.4 ps
+    highland_b  Timing cts: setup WNS 11.2 ps, TNS 0.0 ps, hold WNS 12.2 ps
+    highland_b  Timing global_route: setup WNS -3.2 ps, TNS -16.3 ps, hold WNS -5.5 ps
+
+Both tops' detailed routes started at about 04:40 UTC and were still
+running when this record was written (05:15 UTC); the working session
+ends them. Their global-route databases (``5_1_grt.odb``) are the last
+stage written, and a later ``make`` with the same commands starts from
+their detailed routes if the build folder is kept.
 
 What this run leaves open
 -------------------------
