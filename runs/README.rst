@@ -81,6 +81,10 @@ decoder_a-clean-7     18301b3  route clean-up  +16.5     0        +3.4    0     
 decoder_b-clean-7     18301b3  route clean-up  +20.5     0        +3.1    0         -       -
 highland_a-clean-7    18301b3  global route    -7.0      -7.0     +2.4    0         -       -
 highland_b-clean-7    18301b3  global route    -3.2      -16.3    -5.5    0         -       -
+decoder_a-clean-8     0764ec5  route clean-up  +16.5     0        +3.4    0         -       -
+decoder_b-clean-8     0764ec5  route clean-up  +20.5     0        +3.1    0         -       -
+highland_a-clean-8    0764ec5  global route    -7.0      -7.0     +2.4    0         -       -
+highland_b-clean-8    0764ec5  global route    -3.2      -16.3    -5.5    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -133,3 +137,6 @@ Records:
   signal net after a stopped route, which covers decoder_a-clean-7 and decoder_b-clean-7 (flow's own figures
   after the route clean-up, equal to run clean-4's) and highland_a-clean-7 and highland_b-clean-7, stopped in
   their detailed routes at the end of the working session
+* :doc:`clean-8`, every level built again from an empty build folder on another machine, which covers
+  decoder_a-clean-8 and decoder_b-clean-8 (equal to run clean-4's figures and netlists) and highland_a-clean-8 and
+  highland_b-clean-8, stopped in their detailed routes at the end of the working session

@@ -46,7 +46,10 @@ through iteration after iteration (its ECO stage had ended at setup
 every signal net again after such a stop. Run clean-7 builds every level
 at that commit from an empty build folder: the partitions came out with
 run clean-4's figures and byte for byte its netlists, and both tops were
-still being built when this was written (runs/clean-7.rst). The table
+still being built when that working session ended (runs/clean-7.rst).
+Run clean-8 did the same again on another machine whose build folder was
+empty, with the same figures and netlists; both tops were in their
+detailed routes when this was written (runs/clean-8.rst). The table
 below gives each level's last finished figures; the table under Release
 1.0 gives the released figures of run clean-1, on the RTL before the
 mends.
@@ -263,7 +266,8 @@ Known weaknesses, none of which changes a released figure:
   some on nets that the round had not touched) was not analysed, and the
   route clean-up still takes up only the stopped pin's nets.
 * From an empty build folder on the machine of run clean-7 (15 cores at
-  2.0 GHz) the partitions took 4 h 14 min to their views, about twice run
+  2.0 GHz) the partitions took 4 h 14 min to their views (4 h 26 min in
+  run clean-8 on another machine of that kind), about twice run
   clean-1's stage times, and revision B's top took over five hours more
   in run clean-6, so a release build does not fit in one working session
   of the flow's machine and needs its build folder to survive between
