@@ -83,7 +83,7 @@ highland_a-clean-7    18301b3  global route    -7.0      -7.0     +2.4    0     
 highland_b-clean-7    18301b3  global route    -3.2      -16.3    -5.5    0         -       -
 decoder_a-clean-8     0764ec5  route clean-up  +16.5     0        +3.4    0         -       -
 decoder_b-clean-8     0764ec5  route clean-up  +20.5     0        +3.1    0         -       -
-highland_a-clean-8    0764ec5  global route    -7.0      -7.0     +2.4    0         -       -
+highland_a-clean-8    0764ec5  last ECO, 1     +1.1      0        +8.1    0         -       -
 highland_b-clean-8    0764ec5  global route    -3.2      -16.3    -5.5    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
@@ -138,5 +138,6 @@ Records:
   after the route clean-up, equal to run clean-4's) and highland_a-clean-7 and highland_b-clean-7, stopped in
   their detailed routes at the end of the working session
 * :doc:`clean-8`, every level built again from an empty build folder on another machine, which covers
-  decoder_a-clean-8 and decoder_b-clean-8 (equal to run clean-4's figures and netlists) and highland_a-clean-8 and
-  highland_b-clean-8, stopped in their detailed routes at the end of the working session
+  decoder_a-clean-8 and decoder_b-clean-8 (equal to run clean-4's figures and netlists) and highland_a-clean-8 (flow's own
+  figures after round 1 of its last ECO stage, the first in-build run of the route of every signal net after a stop)
+  and highland_b-clean-8 (global route), both still running when recorded

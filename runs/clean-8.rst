@@ -64,15 +64,35 @@ figures equal runs clean-6 and clean-7, with no overflow::
     highland_b  Timing cts: setup WNS 11.2 ps, TNS 0.0 ps, hold WNS 12.2 ps
     highland_b  Timing global_route: setup WNS -3.2 ps, TNS -16.3 ps, hold WNS -5.5 ps
 
-Both detailed routes started at 20:23 UTC and were running when this
-record was written; the end of the working session ends them.
+Both detailed routes started at 20:23 UTC. ``highland_b``'s took 125
+minutes and its final report repeated run clean-6's figure (setup WNS
+-21.1 ps, TNS -110.3 ps, hold WNS 1.4 ps); its ECO stage was running when
+this record was written. ``highland_a``'s ECO stage also repeated run
+clean-6 (setup WNS 5.3 ps, hold WNS -3.6 ps, 62 minutes).
+
+Round 1 of ``highland_a``'s last ECO stage stopped in its detailed route::
+
+    [ERROR DRT-1231] Pin gen_lane\[0\].u_reader.slot_written\[27\]_reg/D does not have access point
+
+and went on in a session of its own, the path of commit 18301b3, which
+ran inside a build here for the first time::
+
+    Last ECO: 16601 signal nets taken up and routed again on their guides; 697 clock nets keep their wires
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 05:17:23, elapsed time = 00:54:23, memory = 6743.62 (MB), peak = 8390.50 (MB)
+    Timing last_eco_1: setup WNS 1.1 ps, TNS 0.0 ps, hold WNS 8.1 ps
+    Slew: 16 pins over their limit, after round 1
+
+Run clean-6's round 1, whose session of its own took up only the stopped
+pin's nets, had ended at setup -6.5 ps and hold 7.8 ps. Round 2 was
+running when this record was written.
 
 What this run leaves open
 -------------------------
 
-Neither top reached its ECO stage, so the last ECO stage's route of every
-signal net after a stop has still not run inside a build, and no level
-has a sign-off or a release run at this commit. The chain from an empty
+Neither top reached sign-off, and no level has a sign-off or a release
+run at this commit. The route of every signal net after a stop has run
+once inside a build, on ``highland_a``, not yet on revision B's stop. The chain from an empty
 folder to revision B's sign-off takes about 4.5 hours for the partitions
 and over 5 hours for the top on this kind of machine, more than one
 working session, and the build folder has not outlasted the last two.
