@@ -84,7 +84,7 @@ highland_b-clean-7    18301b3  global route    -3.2      -16.3    -5.5    0     
 decoder_a-clean-8     0764ec5  route clean-up  +16.5     0        +3.4    0         -       -
 decoder_b-clean-8     0764ec5  route clean-up  +20.5     0        +3.1    0         -       -
 highland_a-clean-8    0764ec5  last ECO, 1     +1.1      0        +8.1    0         -       -
-highland_b-clean-8    0764ec5  global route    -3.2      -16.3    -5.5    0         -       -
+highland_b-clean-8    0764ec5  final report    -21.1     -110.3   +1.4    0         -       -
 ====================  =======  ==============  ========  =======  ======  ========  ======  ==========
 
 Records:
@@ -140,4 +140,4 @@ Records:
 * :doc:`clean-8`, every level built again from an empty build folder on another machine, which covers
   decoder_a-clean-8 and decoder_b-clean-8 (equal to run clean-4's figures and netlists) and highland_a-clean-8 (flow's own
   figures after round 1 of its last ECO stage, the first in-build run of the route of every signal net after a stop)
-  and highland_b-clean-8 (global route), both still running when recorded
+  and highland_b-clean-8 (final report), both still running when recorded
